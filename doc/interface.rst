@@ -71,12 +71,14 @@ Streams
 
 Both streams follow AXI4-Stream: a word transfers in a cycle in which ``tvalid`` and ``tready`` are both high, and a word once offered is held unchanged until it transfers. While the core is enabled and in step with the frame, every carrier accepted gives exactly one output word, in the same order. The input may pause at any time, and the output may be stalled for any time. The block lowers ``s_axis_tready`` when its wait buffer is nearly full and for one cycle in every 12-cycle frame, in which the wait buffer is read.
 
-While the core is disabled, carriers are accepted and dropped, so the FFTs never stall. After a core reset, carriers are accepted and dropped until the first carrier of a frame (bits 61 and 62 set), which is the first one processed.
+While the core is disabled, carriers are accepted and dropped, so the FFTs never stall. After a core reset, carriers are accepted and dropped until the first carrier of a frame (bits 61 and 62 set), which is the first one processed. ``s_axis_tready`` stays low after the reset until the core has loaded its own copy of the hold bank, so that a frame start offered at once is not lost. This takes about 12 ``clk`` cycles after ``rst_n`` is released, and lasts until the APB side is out of reset if ``presetn`` is asserted too.
 
 Registers
 ---------
 
-Addresses are byte addresses. Every register is 32 bits wide; bits not listed read as zero and are ignored on write. An access to an address that is not listed completes with ``apb_pslverr`` and changes nothing; a read of it returns zero.
+Addresses are byte addresses. Every register is 32 bits wide; bits not listed read as zero and are ignored on write. An access to an address that is not listed completes with ``apb_pslverr`` and changes nothing; a read of it returns zero. A write to a read-only register is ignored and a read of a table entry returns zero, both without ``apb_pslverr``.
+
+The APB inputs and outputs are registered at the pins, so every transfer has at least one wait state: ``apb_pready`` is high in the second cycle of the access phase at the earliest. The register file waits for the core's state to cross after its own reset, so the first transfer after ``presetn`` is released completes no earlier than the seventh ``pclk`` rising edge after the release. A transfer that begins while the reset is being released is answered normally.
 
 =======  =============  ======  ========================================================================
 Address  Name           Access  Fields
@@ -106,6 +108,8 @@ Apply
 
 Writing 1 to ``APPLY`` checks the pattern in ``PATTERN``. A pattern that fails the rule of the specification (DDCE specification, section Scattered-pilot pattern) is refused: ``REFUSED`` is set, nothing is sent, and the core keeps its configuration. Otherwise ``REFUSED`` is cleared, the shadowed registers are copied into the hold bank and ``PENDING`` is set until the core has loaded both parts of the copy. Writing 0 to ``APPLY`` does nothing.
 
+``PENDING`` is also set while the core takes its own copy of the hold bank after a core reset. With no symbol in flight this takes a few cycles.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -116,22 +120,26 @@ write to a shadowed register or to ``APPLY`` while ``PENDING``  completes with `
 table write while the core is not both disabled and drained     completes with ``apb_pslverr``, changes nothing
 table write while the core is disabled and drained              holds ``apb_pready`` low until the entry is written in the core
 table write while the core is in reset                          completes with ``apb_pslverr``, changes nothing
+``rst_n`` asserted while a table write waits                    completes with ``apb_pslverr``, the entry may or may not be written
+``presetn`` asserted while a table write waits                  the transfer ends with the reset, the entry may or may not be written
+``presetn`` asserted while ``PENDING``                          the core loads either the applied set or keeps its own copy, never part of both
+two status snapshots closer than about 20 ``clk`` cycles        the newer one replaces the older, which may never be read
 store read and write in one frame                               fixed and different cycles, no collision
 wait buffer read and write                                      the read has its own cycle, the input is held off for it
 output word offered while ``m_axis_tready`` is low              held unchanged, no word lost or repeated
 ==============================================================  ==========================================================================
 
-A table entry cannot be read back. ``DRAINED`` is set when the core's copy is disabled, no copy is pending and the input stage, wait buffer, loop and output stage are empty.
+A table entry cannot be read back. ``DRAINED`` is set when the core's copy is disabled, no copy is pending and the input stage, wait buffer, loop and output stage are empty. ``CORE_ENABLED`` is the ``ENABLE`` bit of the input-side part that the core has loaded. The three snapshot registers always hold values of the same symbol end.
 
 Resets
 ------
 
-================  ==========================================================================================================
-Reset             Effect
-================  ==========================================================================================================
-``rst_n`` alone   The core empties its buffers, clears ``D`` and the noise variance, and requests a copy of the hold bank. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset. The first frame carrier after it is the first processed. Tables are kept. The APB side keeps its registers and hold bank. A pending apply completes when the core has taken its copy.
-``presetn`` alone The register file returns to its reset values, ``PENDING`` and ``REFUSED`` clear, ``HELD`` clears, and ``apb_pready`` is low during the reset. The core keeps running on its own copy and the tables are kept. Status snapshots during the reset are lost.
-both              Both of the above. The core loads its reset configuration (disabled).
-================  ==========================================================================================================
+==================  ==========================================================================================================
+Reset               Effect
+==================  ==========================================================================================================
+``rst_n`` alone     The core empties its buffers, clears ``D`` and the noise variance, and requests a copy of the hold bank. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset. The first frame carrier after it is the first processed. Tables are kept. The APB side keeps its registers and hold bank. A pending apply completes when the core has taken its copy. ``CORE_ENABLED`` and ``DRAINED`` read zero during the reset, and ``SYMBOLS``, ``SKIPPED`` and ``NOISE`` read zero from the start of the reset until the next snapshot.
+``presetn`` alone   The register file returns to its reset values, ``PENDING`` and ``REFUSED`` clear, ``HELD`` clears, and ``apb_pready`` is low during the reset. The core keeps running on its own copy and the tables are kept. Status snapshots during the reset, and in the first five ``pclk`` cycles after it, are lost.
+both                Both of the above. The core loads its reset configuration (disabled).
+==================  ==========================================================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
