@@ -236,7 +236,7 @@ The staged copy loads in two parts, because the pipeline is up to 256 carriers d
 * the input-side part (``ENABLE``, ``DX``, ``DY``) loads when the first carrier of the next symbol enters the input stage;
 * the loop-side part (``PI_EN``, ``ROT_EN``, ``HOP_EN``, ``ROT_COS``, ``ROT_SIN``, ``HOP_STEP``, ``MARGIN``, ``MU_SHIFT``, ``BLEND_SHIFT``) loads when that same carrier starts the loop, or when the core drains if that carrier was dropped.
 
-With no symbol in flight (the input stage between symbols, and the wait buffer, loop and output stage empty) both parts load at once. The copy stays pending, as seen by software, until both parts have loaded. Disabling therefore takes effect at a symbol boundary: the carriers already accepted are still processed and leave the block, and the following ones are accepted and dropped. After its own reset the core requests a copy of the hold bank by itself. If no apply has been accepted since the last APB reset, the core loads its reset configuration (disabled).
+With no symbol in flight both parts load at once. No symbol is in flight when the wait buffer, loop and output stage are empty and the input stage is either between symbols or disabled, because a disabled core drops every carrier it accepts. A core enabled in this way inside a symbol drops the rest of that symbol and starts with the next first carrier. The copy stays pending, as seen by software, until both parts have loaded. Disabling therefore takes effect at a symbol boundary: the carriers already accepted are still processed and leave the block, and the following ones are accepted and dropped. After its own reset the core requests a copy of the hold bank by itself. If no apply has been accepted since the last APB reset, the core loads its reset configuration (disabled).
 
 The constellation tables have no copy and no reset. They can be written only while the core reports that it is disabled and drained, and they keep their contents through a reset of either domain. They must be loaded before the first enable.
 
