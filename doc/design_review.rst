@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Per-axis thresholds cannot slice two-dimensional non-uniform constellations.
      - serious
      - Quadrant fold, 15 thresholds per axis, a 16 x 16 region table with a boundary flag and a 64-entry point table.
-     - nuc256
+     - nuc256, and regions (all 15 thresholds of both axes and 245 of 256 regions)
    * - DR-4
      - Pilots passed through the precoding kick ``D`` and inflate the noise variance by about 28 dB.
      - serious
@@ -86,7 +86,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - An A_MEN decoded from the loop's carrier loses an access at a bank boundary.
      - minor
      - A_MEN is decoded for each access from its own address.
-     - workload and precode (second symbols read what the first wrote across every bank boundary)
+     - workload (later symbols read what the earlier wrote across every bank boundary) and precode (the boundaries at 1,024 and 2,048)
    * - DR-16
      - The stage at which utilization is judged was not stated.
      - minor
@@ -101,7 +101,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - The margin ignored the axes, so a sign error near an axis passed as a reliable decision, and QPSK was never skipped.
      - serious
      - The distance to each axis is part of the margin (``TI[-1] = 0``), for every constellation.
-     - skip (QPSK part)
+     - skip (QPSK part), streamed in the config run
    * - R2-2
      - Pilots were compared with a matrix that contains the data phase hop, so every pilot corrupted ``D`` and the noise variance.
      - serious

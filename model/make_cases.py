@@ -127,6 +127,38 @@ def make_nuc(name, columns, power, twist):
     return Constellation(name, points, axis_thresholds(grid, 0), axis_thresholds(grid, 1))
 
 
+def make_split(name, seed):
+    rng = random.Random(seed)
+    spacing = 156
+    centres = []
+    for axis in range(2):
+        centres.append([spacing * (n + 0.5) + spacing * rng.uniform(-0.05, 0.05) for n in range(8)])
+    points = []
+    for row in range(8):
+        for column in range(8):
+            i = centres[0][column] + 5 * (row - 3.5)
+            q = centres[1][row] + 5 * (column - 3.5)
+            points.append((int(round(i)), int(round(q))))
+
+    # Each column (row) gets a second threshold a sixth of the spacing off its centre,
+    # on alternating sides, so that every point owns four regions of different sizes.
+    thresholds = []
+    for axis in range(2):
+        edges = []
+        for n in range(8):
+            if n > 0:
+                edges.append((centres[axis][n - 1] + centres[axis][n]) / 2)
+            edges.append(centres[axis][n] + spacing / 6 * (1 if n % 2 == 0 else -1))
+        thresholds.append(sorted(int(round(e)) for e in edges))
+
+    # a shuffled order puts every bit of the point number into the region entries
+    rng.shuffle(points)
+    for axis in range(2):
+        if len(set(p[axis] for p in points)) != len(points):
+            raise ValueError("%s: projections on axis %d are not distinct" % (name, axis))
+    return Constellation(name, points, thresholds[0], thresholds[1])
+
+
 def make_qpsk():
     return Constellation("qpsk", [(724, 724)], [4095] * 15, [4095] * 15)
 
@@ -136,6 +168,7 @@ CONSTELLATIONS = {
     "nuc16": lambda: make_nuc("nuc16", 2, 0.85, 0.20),
     "nuc64": lambda: make_nuc("nuc64", 4, 0.92, 0.06),
     "nuc256": lambda: make_nuc("nuc256", 8, 0.97, 0.02),
+    "split64": lambda: make_split("split64", 99),
 }
 
 
@@ -291,16 +324,16 @@ def precode():
     cos, sin = rotation(29.0)
     cfg = config(dx=3, dy=4, pi_en=1, rot_en=1, hop_en=1, rot_cos=cos, rot_sin=sin,
                  hop_step=5, margin=24, mu_shift=4, blend_shift=2)
-    return Case("precode", 12, "nuc64", 28.0, [Symbol(FULL, n == 0, cfg) for n in range(2)])
+    return Case("precode", 12, "nuc64", 28.0, [Symbol(2100, n == 0, cfg) for n in range(2)])
 
 
 def nuc256():
-    cfg = config(dx=4, dy=2, margin=8, mu_shift=4)
-    return Case("nuc256", 13, "nuc256", 42.0, [Symbol(FULL, n == 0, cfg) for n in range(2)])
+    cfg = config(dx=12, dy=2, margin=8, mu_shift=4)
+    return Case("nuc256", 13, "nuc256", 42.0, [Symbol(1300, n == 0, cfg) for n in range(2)])
 
 
 def skip():
-    cfg = config(dx=4, dy=4, margin=240, mu_shift=3)
+    cfg = config(dx=32, dy=2, margin=240, mu_shift=3)
     return Case("skip", 14, "qpsk", 10.0, [Symbol(700, n == 0, cfg) for n in range(3)])
 
 
@@ -308,7 +341,7 @@ def apply_mid():
     first = config(dx=4, dy=4, margin=16, blend_shift=1)
     cos, sin = rotation(-17.0)
     second = config(dx=8, dy=2, rot_en=1, rot_cos=cos, rot_sin=sin, margin=48, blend_shift=1)
-    symbols = [Symbol(FULL, True, first), Symbol(FULL, False, second)]
+    symbols = [Symbol(1300, True, first), Symbol(1300, False, second)]
     return Case("apply_mid", 15, "nuc16", 22.0, symbols, mid_symbol=0)
 
 
@@ -326,21 +359,27 @@ def reset_core():
 
 
 def disable():
-    cfg = config(dx=4, dy=4, margin=24)
-    off = config(dx=4, dy=4, margin=24)
+    cfg = config(dx=24, dy=2, margin=24)
+    off = config(dx=24, dy=2, margin=24)
     off.enable = 0
     symbols = [Symbol(500, n == 0, cfg if n < 2 else off) for n in range(4)]
     return Case("disable", 18, "nuc16", 25.0, symbols, mid_symbol=1)
 
 
+def regions():
+    cfg = config(dx=6, dy=2, margin=2, mu_shift=3, blend_shift=2)
+    return Case("regions", 20, "split64", 35.0, [Symbol(1500, n == 0, cfg) for n in range(2)],
+                gain=0.7)
+
+
 def overload():
-    cfg = config(dx=2, dy=4, pi_en=1, hop_en=1, hop_step=3, margin=32, mu_shift=2,
+    cfg = config(dx=16, dy=4, pi_en=1, hop_en=1, hop_step=3, margin=32, mu_shift=0,
                  blend_shift=1)
     return Case("overload", 19, "nuc64", 30.0, [Symbol(600, n == 0, cfg) for n in range(2)],
                 gain=2.8)
 
 
-CASES = [workload, precode, nuc256, skip, apply_mid, frames, reset_core, disable, overload]
+CASES = [workload, precode, nuc256, skip, apply_mid, frames, reset_core, disable, regions, overload]
 
 
 # writing
@@ -394,7 +433,7 @@ def generate(case, directory):
               restart_beat]
     write_hex(os.path.join(directory, "counts.hex"), counts, 8)
 
-    checks = Checks(sent)
+    checks = Checks(sent, constellation)
     outputs, block = model.run_case(directory, statistics=checks.carrier)
     write_hex(os.path.join(directory, "expect.hex"), [model.encode_output(b) for b in outputs], 17)
     counts[2] = len(outputs)
@@ -413,8 +452,13 @@ def generate(case, directory):
 
 
 class Checks:
-    def __init__(self, sent):
+    def __init__(self, sent, constellation):
         self.sent = sent
+        self.constellation = constellation
+        self.regions = set()
+        self.small_divisors = 0
+        self.d_high = 0
+        self.d_low = 0
         self.data = 0
         self.errors = 0
         self.skipped = 0
@@ -432,6 +476,10 @@ class Checks:
         for value in (g11, g22) + g12 + result["z"][0] + result["z"][1]:
             self.loop_values += 1
             self.loop_clips += value in (2047, -2048)
+        for row in result["D"]:
+            for entry in row:
+                self.d_high += entry.count(2047)
+                self.d_low += entry.count(-2048)
         for n in range(8):
             self.store_values += 1
             self.store_clips += model.field(result["store"], 8 * n, 8) in (127, -128)
@@ -439,6 +487,13 @@ class Checks:
             self.pilot_res.append((symbol, result["res"], result["nv"]))
             return
         self.data += 1
+        self.small_divisors += sum(1 for d in (result["d1"], result["d2"]) if d < 1 << 16)
+        for value in result["s"]:
+            cell = []
+            for part, thresholds in zip(value, (self.constellation.ti, self.constellation.tq)):
+                magnitude = min(abs(part), 2047)
+                cell.append(sum(1 for t in thresholds if magnitude >= t))
+            self.regions.add(tuple(cell))
         wrong = result["decision"] != self.sent[symbol][k]
         self.errors += wrong
         self.skipped += result["skip"]
@@ -469,8 +524,10 @@ class Checks:
               % (statistics["input_clips"], statistics["input_samples"], self.loop_clips,
                  self.loop_values, self.store_clips, self.store_values, self.cell_clips,
                  self.cells))
-        print("           flagged regions %d of %d (guard %d)" %
-              (flags, cells, constellation.guard))
+        print("           D at +2047 %d, at -2048 %d, divisors below 2^16 %d" %
+              (self.d_high, self.d_low, self.small_divisors))
+        print("           flagged regions %d of %d (guard %d), regions reached %d" %
+              (flags, cells, constellation.guard, len(self.regions)))
 
 
 def noise_free_precode():
@@ -496,6 +553,12 @@ def main():
             failed.append("nuc256 has %d decision errors" % checks.errors)
         if case.name == "precode" and not 0.5 <= checks.noise_ratio <= 2.0:
             failed.append("precode noise variance is %.2f times the channel's" % checks.noise_ratio)
+        if case.name == "regions" and len(checks.regions) < 240:
+            failed.append("regions reaches only %d of 256 regions" % len(checks.regions))
+        if case.name == "regions" and not checks.small_divisors:
+            failed.append("regions has no unbiasing divisor below 2^16")
+        if case.name == "overload" and not (checks.d_high and checks.d_low):
+            failed.append("D does not saturate at both limits in overload")
         if case.name == "precode":
             quiet = noise_free_precode()
             residual = max(res for _, res, _ in quiet.pilot_res[len(quiet.pilot_res) // 2:])
