@@ -1,0 +1,11 @@
+run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,notes
+p1,RTL before integration,placed,-6.804,-1722.7,-0.551,,,1070538,58.74,stock placement; placed_timing at slow corner with ideal clocks
+p2,RTL before integration,placed,0.586,0,-0.580,,,1124685,59.80,timing-driven placement and setup repair after placement
+p3,integrated RTL,placed,0.673,0,-0.440,,,1111892,59.55,capture registers held beside the pin channels
+c1,integrated RTL,cts,,,,,,,,spine with the gated nets listed: insertion 3.032 ns skew 0.968 ns (estimated wires)
+c2,integrated RTL,cts,,,,,,,,tree builder alone: insertion 2.486 ns skew 0.370 ns (estimated wires)
+c3,integrated RTL,cts,,,,,,,,spine kept with equal branches and padded heads: insertion 2.899 ns skew 0.445 ns
+c4,integrated RTL,cts,0.378,0,0.100,,,,,spine kept with branches by length: insertion 2.555 ns skew 0.435 ns; slack after repair
+b1,integrated RTL,placed,0.673,0,-0.440,,,1111892,59.55,make place; check-floorplan fails the core chain lengths (952 > 600); early PARTIAL with all items passed
+b2,integrated RTL,routed,0.031,0,0.016,60 tracks on 59 edges,0,1153741,60.36,sign-off slack; memory clock pins on leaves: clock slew and memory pin slew over limits; routed clock 2.657 ns / 0.455 ns
+b3,integrated RTL,routed,-0.161,-1.617,-0.017,336 tracks on 333 edges,0,,61,memory clock buffers and 10 % repair margins; routed clock 2.740 ns / 0.491 ns; 2 pins over capacitance
