@@ -30,6 +30,11 @@ routed layout, so the standard cells may take 0.674 to 0.776 mm2 after
 scan insertion, the clock tree and all repairs. The outline is fixed at RTL
 freeze from the routed cell area of the first full pass.
 
+The first full pass of the integrated RTL routed 1.205 mm2 of standard cells
+(61.4 %). For 52 % at that cell area the core needs (1.205 + 1.941) / 0.52 =
+6.05 mm2, which at 1.6:1 is a core of 3,111 x 1,945 um and a die of about
+3,150 x 1,990 um. The outline above is kept until the size is fixed.
+
 Macros
 ------
 
@@ -148,6 +153,11 @@ location (``flow/scan_stitch.tcl``):
 The chain order is written to the flow's reports (``scan_chains.txt``).
 Placement then buffers ``scan_en`` into a tree.
 
+Each core chain may hold at most 599 flops, so ``clk`` may have at most
+4,792 registers. The integrated RTL has 7,614 on ``clk`` and 259 on
+``pclk``, so the core chains hold 952 flops each and the floorplan check
+fails them.
+
 Clock
 -----
 
@@ -161,7 +171,7 @@ The tree is built in two parts. ``flow/clock_spine.tcl`` runs before the
 tree builder:
 
 * A spine of ``sg13g2_buf_16`` stages, about 1 mm apart on a non-default
-  rule of twice the spacing, runs from the pin north through the
+  rule of twice the width and spacing, runs from the pin north through the
   southwest corner, east through the corridor between bank 3's pin channel
   and the wait buffer, north into the band and east to its centre.
 * Branches run to five taps: the west band (input stage and wait buffer),
@@ -191,4 +201,18 @@ The constraints are then read again, so that the port budgets count from the
 built tree's mean arrival, and setup and hold are repaired.
 
 Budget at the slow corner: spine 1.3 ns, tree and gates 1.1 ns, reserve
-0.3 ns. ``pclk`` has its own tree from its pin in the southwest corner.
+0.3 ns. On the routed layout of the first full pass the tree measures
+2.469 ns of insertion delay and 0.374 ns of skew.
+``pclk`` has its own tree from its pin in the southwest corner.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. The flow repairs setup with 0.3 ns
+and hold with 0.15 ns of margin, and slew and load 20 % inside their limits,
+because sign-off extracts the slow corner with 12 % more capacitance and the
+fast corner with 12 % less than the flow's nominal extraction. After detailed
+routing the clock tree is evened out once more and the same repairs are made
+on the extracted routing, since routes round the macros can run far longer
+than the estimate that placement repaired against. Filler cells close the
+rows, without decap cells, which break the kit's rule M1.b.

@@ -6,6 +6,8 @@ the west, south and east edges, its supply pins are TopMetal1 straps across
 the whole die, and it uses no TopMetal2, which the chip keeps for its own
 grid. Signals are routed on Metal2 to Metal5 only, so the chip may route
 over the block on TopMetal1 between the straps and on TopMetal2 anywhere.
+The outline may still grow when it is fixed at RTL freeze (Floorplan,
+section Outline). The pins then keep their edges.
 
 Signal pins
 -----------
@@ -16,12 +18,12 @@ Metal2. Coordinates are in um from the die's lower left corner.
 =========================================  =======  =============================  ==========  ===============
 Pins                                       Edge     Span                           Clock       Budget (func)
 =========================================  =======  =============================  ==========  ===============
-``clk``, ``rst_n``                         south    x 20 to 60                     ,           asynchronous
-``pclk``, ``presetn``                      south    x 60 to 416                    ,           asynchronous
+``clk``, ``rst_n``                         south    x 20 to 60                     none        asynchronous
+``pclk``, ``presetn``                      south    x 60 to 416                    none        asynchronous
 ``apb_*``                                  south    x 60 to 416                    ``pclk``    9.0 ns each way
 ``scan_en``, ``test_mode``, ``scan_*``     south    x 60 to 416                    both        4.0 ns each way
 ``s_axis_*``                               west     y 638 to 1427                  ``clk``     4.0 ns each way
-``m_axis_*``                               east     y 853 to 1803                  ``clk``     4.0 ns each way
+``m_axis_*``                               east     y 856 to 1803                  ``clk``     4.0 ns each way
 =========================================  =======  =============================  ==========  ===============
 
 Port budgets count from the mean clock arrival at the block's registers.

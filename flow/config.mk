@@ -26,7 +26,7 @@ export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_s
 
 # outline
 # The die is fixed at RTL freeze. The core keeps a 20 um inset on every side.
-export DDCE_DIE = 2920 1825
+export DDCE_DIE = 3170 1980
 DIE_X = $(word 1,$(DDCE_DIE))
 DIE_Y = $(word 2,$(DDCE_DIE))
 export DIE_AREA = 0 0 $(DIE_X) $(DIE_Y)
@@ -50,17 +50,15 @@ export POST_RESIZE_TCL = $(FLOW_DIR)place_repair.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export SKIP_REPORT_METRICS = 0
 
 # routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-
 # clock tree
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters stay at 8.
-# No distance between buffers is given: a bound of 100 um cut the trunk from
-# the southwest corner into many small stages.
+# No distance between buffers is given, since the tree builder spaces its own
+# and a fixed bound only adds stages to the long runs from the corner.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
@@ -70,7 +68,7 @@ export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 
 # With CLOCK_SPINE = 1 a spine of sg13g2_buf_16 carries clk from the southwest
 # corner to taps in the band, and the tree builder works below the taps and
-# the clock gates.
+# the clock gates. With 0 the tree builder alone builds the tree from the pin.
 CLOCK_SPINE ?= 1
 ifeq ($(CLOCK_SPINE),1)
 export PRE_CTS_TCL = $(FLOW_DIR)clock_spine.tcl
@@ -89,6 +87,7 @@ export SLEW_MARGIN = 20
 # routing stage keeps
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_LIMIT_MARGIN = $(SLEW_MARGIN)
 
 # routing and fill
 # Decap cells break the kit's rule M1.b, so only filler cells close the rows.

@@ -20,8 +20,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-
-.PHONY: synth equiv floorplan place cts route finish early check-floorplan test-check-floorplan clock-skew placed-timing placed-image FORCE
+.PHONY: synth equiv floorplan place cts route finish early check-floorplan check-floorplan-routed test-check-floorplan \
+  clock-skew clock-skew-routed placed-timing placed-image FORCE
 
 # Each stage is redone when the content of its inputs changes. A stage's .sha
 # file is rewritten only when the hash differs, and its stamp depends on that
@@ -128,3 +128,12 @@ test-check-floorplan: $(STAMPS)/place.done
 clock-skew: $(STAMPS)/cts.done
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(RESULTS)/4_cts.odb LAYOUT_SDC=$(RESULTS)/4_cts.sdc \
 	  $(LAYOUT_RUN) scripts/clock_skew.tcl
+
+clock-skew-routed: $(STAMPS)/finish.done
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SDC=$(RESULTS)/6_final.sdc \
+	  LAYOUT_SPEF=$(RESULTS)/6_final.spef $(LAYOUT_RUN) scripts/clock_skew.tcl
+
+# The routed layout is held to the utilization target as well.
+check-floorplan-routed: $(STAMPS)/finish.done
+	CHECK_STAGE=routed PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RESULTS)/6_final.def FLOW_CONFIG=flow/config.mk \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl

@@ -48,11 +48,19 @@ foreach inst [$block getInsts] {
 
 # A synchronizer's first stage takes its D from the other clock, or is a stage
 # of a reset synchronizer (RESET_B straight from a reset pin). No chain may end
-# on one, since its output would then leave the block before it settles.
+# on one, since its output would then leave the block before it settles. The
+# last flop must also have a reset, so that scan_out is known after reset in
+# functional mode.
 proc chain_end_allowed {inst domain_var} {
   upvar $domain_var domain
-  foreach bterm [[[$inst findITerm RESET_B] getNet] getBTerms] {
+  set reset_net [[$inst findITerm RESET_B] getNet]
+  foreach bterm [$reset_net getBTerms] {
     return 0
+  }
+  foreach iterm [$reset_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tiehi* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
   }
   set source [flop_of_driver [[$inst findITerm D] getNet]]
   if {$source ne "" && [dict get $domain [$source getName]] ne [dict get $domain [$inst getName]]} {

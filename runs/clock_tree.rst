@@ -66,5 +66,31 @@ when it builds them together with the rest of the tree. After the tree and
 the repair of ``flow/post_cts.tcl``, setup had 0.378 ns of slack and hold met
 its margin of 0.1 ns with 395 hold buffers.
 
-Not checked: the tree after routing and extraction. Sign-off's ``clocks``
-check judges port registers against their mean arrival; it was not run here.
+After routing
+-------------
+
+Routed and extracted, c4 measured 2.549 ns and 0.610 ns: the memory clock
+pins, which the builder had hung high in the tree, were the earliest sinks
+(``u_loop.u_store.bank[4]...A_CLK`` at 1.939 ns). Two changes followed:
+
+* c5 takes the memory clock pins off the clock net before the builder runs
+  and gives each a buffer on a leaf of the register tree afterwards;
+* c6 lets the west tap leave the trunk where it turns into the band. In c5
+  it branched from the centre and ran 1 mm back west, which made the input
+  registers at the west pins the latest sinks (2.740 ns in b3).
+
+=====  ============================================  ===============  =========
+Run    Tree, routed and extracted                    Insertion (ns)   Skew (ns)
+=====  ============================================  ===============  =========
+c4     spine, builder below                          2.549            0.610
+c5     memory pins on their own leaf buffers         2.740            0.491
+c6     west tap from the turn                        2.468            0.422
+b5     c6 after the repair on the routed layout      2.628            0.470
+b7     the same, with the flow files as they stand   2.469            0.374
+=====  ============================================  ===============  =========
+
+The repair on the routed layout (``tools/routed_repair.tcl``, see the routing
+record) evens the tree out again, and its hold buffers move the latest sink
+to the input registers at the west pins. Sign-off's ``clocks`` check (clock
+slew at the typical corner, port registers against their mean arrival)
+passed on b5 and b7.

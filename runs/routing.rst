@@ -52,7 +52,21 @@ shows on the routed layout:
 
 Fix: after detailed routing, the tree is evened out on the extracted routing
 and slew, load, setup and hold are repaired once more with the same margins
-(``tools/routed_repair.tcl``).
+(``tools/routed_repair.tcl``). The west tap now leaves the trunk where it
+turns into the band (see the clock tree record).
+
+b5 and b6: repair on the routed layout
+--------------------------------------
+
+In b5 the repair on the routed layout closed setup and hold (2,761 hold
+buffers) and brought the tree to 2.628 ns and 0.470 ns, but it left the net
+round the wait buffer at 2.569 ns of slew: its own extraction is nominal and
+read the net under the limit. b6 gives that repair the same 20 % inside the
+limits as placement::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    figures: setup_slack_ns=0.20184 hold_slack_ns=0.070871
 
 =====  ===================  ===========  ==========  ==============  ===========  =====================
 Run    Change               Setup (ns)   Hold (ns)   Clock (ns)      Electrical   Clock check
@@ -61,8 +75,33 @@ b2     first route          +0.031       +0.016      2.657 / 0.455   3 slew,    
                                                                      2 load
 b3     memory buffers       -0.161       -0.017      2.740 / 0.491   2 load       passes
 b4     repair margins       +0.281       -0.051      2.714 / 0.630   2 slew       passes
+b5     routed repair        +0.202       +0.071      2.628 / 0.470   2 slew       passes
+b6     routed repair with   +0.202       +0.071      2.631 / 0.473   passes       passes
+       limit margins
+b7     b6 with the flow     +0.090       +0.126      2.469 / 0.374   passes       passes
+       files as they stand
 =====  ===================  ===========  ==========  ==============  ===========  =====================
 
 Setup and hold are sign-off's worst slack over both modes and all corners.
 The clock column is insertion delay and skew of ``clk`` at the slow corner
 on the flow's extracted routing (``scripts/clock_skew.tcl``).
+
+Sign-off of b7
+--------------
+
+b7 reran the whole flow with the files as they stand: after b6 the floorplan
+stage lost a global-route layer adjustment that the router ignored but the
+placer read, and b7 uses eight threads where b6 was rerun on six. The
+netlist is the same, the layout is not, and b7 is the reference.
+
+``signoff run signoff/ddce.toml --only timing,placement,macros,grid,routing,antenna,crossings``::
+
+    PASS  placement, crossings, grid, antenna, macros, electrical, parasitics,
+          slack, corners, clocks, constrained, exceptions, sdc, routing
+    figures: cell_area_um2=1.2053e+06 wire_length_um=5.7112e+06 period_ns=10
+             setup_slack_ns=0.089582 hold_slack_ns=0.12578
+    SIGNOFF PARTIAL ddce (not signed off): 14 passed
+
+Not run here: the function and logic groups other than crossings, power and
+IR drop, DRC and LVS, goals and the record. The routed utilization is
+61.4 %, against the target of 52 %.

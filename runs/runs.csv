@@ -9,3 +9,7 @@ c4,integrated RTL,cts,0.378,0,0.100,,,,,spine kept with branches by length: inse
 b1,integrated RTL,placed,0.673,0,-0.440,,,1111892,59.55,make place; check-floorplan fails the core chain lengths (952 > 600); early PARTIAL with all items passed
 b2,integrated RTL,routed,0.031,0,0.016,60 tracks on 59 edges,0,1153741,60.36,sign-off slack; memory clock pins on leaves: clock slew and memory pin slew over limits; routed clock 2.657 ns / 0.455 ns
 b3,integrated RTL,routed,-0.161,-1.617,-0.017,336 tracks on 333 edges,0,,61,memory clock buffers and 10 % repair margins; routed clock 2.740 ns / 0.491 ns; 2 pins over capacitance
+b4,integrated RTL,routed,0.281,0,-0.051,270 tracks on 265 edges,0,,61,setup and hold margins 0.3 / 0.15 ns and 20 % limit margins; routed clock 2.714 ns / 0.630 ns; 2 pins over slew
+b5,integrated RTL,routed,0.202,0,0.071,588 tracks on 546 edges,0,1207900,61.4,clock tree evened out and repair on the routed layout; routed clock 2.628 ns / 0.470 ns; 2 pins over slew
+b6,integrated RTL,routed,0.202,0,0.071,728 tracks on 597 edges,0,1208120,61.42,routed repair with the limit margins (before the last edits of the flow files); sign-off timing layout and crossings checks all pass; routed clock 2.631 ns / 0.473 ns; placed WNS 0.701 ns
+b7,integrated RTL,routed,0.090,0,0.126,31 tracks on 31 edges,0,1205286,61.37,whole flow rerun with the files as they stand; sign-off timing layout and crossings checks all pass; routed clock 2.469 ns / 0.374 ns; placed WNS 0.546 ns

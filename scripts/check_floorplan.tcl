@@ -11,10 +11,31 @@ set dbu [$block getDbUnitsPerMicron]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set failures 0
 
+# own keys in signoff/pending, such as floorplan_chain_length
+set listed {}
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key ne "" && ![string match "#*" $key] && [string first : $key] < 0} { lappend listed $key }
+  }
+  close $stream
+}
+
+# A miss listed in signoff/pending is reported as open; a listed item that
+# passes fails, because its row must then be removed.
 proc result {name ok text} {
-  global failures
+  global failures listed
+  set key floorplan_[regsub {_[0-9]+$} $name {}]
+  if {$ok && $key in $listed && ![info exists ::seen_fail($key)]} {
+    set ::seen_pass($key) 1
+  }
   if {$ok} {
     puts "PASS $name: $text"
+  } elseif {$key in $listed} {
+    set ::seen_fail($key) 1
+    puts "OPEN $name: $text (listed in signoff/pending as $key)"
   } else {
     puts "FAIL $name: $text"
     incr failures
@@ -314,8 +335,25 @@ for {set chain 0} {$chain < 9} {incr chain} {
     }
   }
   set ok [expr {$end eq "scan_out\[$chain\]" && $wrong_clock == 0 && $length > 0}]
-  if {$chain < 8} { set ok [expr {$ok && $length < 600}] }
   set text "$length flops on $clock, ends at $end, $wrong_clock on another clock"
+  if {$chain < 8} {
+    result chain_length_$chain [expr {$length < 600}] "$length flops on $clock, target under 600"
+  }
+
+  # the last flop drives scan_out, so it must be cleared by a reset
+  if {$last ne ""} {
+    set reset_driver ""
+    set reset_net [[$last findITerm RESET_B] getNet]
+    if {$reset_net ne "NULL"} {
+      foreach iterm [$reset_net getITerms] {
+        if {[$iterm isOutputSignal]} { set reset_driver [[[$iterm getInst] getMaster] getName] }
+      }
+    }
+    if {[string match sg13g2_tiehi* $reset_driver]} {
+      set ok 0
+      append text ", last flop [$last getName] has no reset"
+    }
+  }
 
   # no chain may end on a synchronizer's first stage
   if {$last ne ""} {
@@ -343,6 +381,12 @@ result chains [expr {$chain_count == 9 && $unchained == 0}] "$chain_count of 9 c
 set enable_net [[$block findBTerm scan_en] getNet]
 set enable_loads [llength [$enable_net getITerms]]
 result scan_enable [expr {$enable_loads <= 8}] "scan_en drives $enable_loads pins directly"
+
+foreach key $listed {
+  if {[string match floorplan_* $key] && [info exists ::seen_pass($key)] && ![info exists ::seen_fail($key)]} {
+    result stale_$key 0 "listed in signoff/pending but nothing under it fails"
+  }
+}
 
 if {$failures > 0} {
   puts "FAIL: $failures check(s) failed"

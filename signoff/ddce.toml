@@ -102,6 +102,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned and the byte offset is ignored (DDCE interface, section Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in bits 15:12 or 31:28, and bits that are not listed are ignored on write (DDCE interface, section Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[48]", "s_axis_tdata[49]", "s_axis_tdata[50]", "s_axis_tdata[51]", "s_axis_tdata[52]", "s_axis_tdata[53]", "s_axis_tdata[54]", "s_axis_tdata[55]", "s_axis_tdata[56]", "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]"]
+reason = "the carrier index is not read: the block counts carriers itself and relies on their order (DDCE specification, section Symbols and carriers)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
