@@ -54,13 +54,18 @@ foreach inst [$block getInsts] {
 proc chain_end_allowed {inst domain_var} {
   upvar $domain_var domain
   set reset_net [[$inst findITerm RESET_B] getNet]
+  if {$reset_net eq "NULL"} { return 0 }
   foreach bterm [$reset_net getBTerms] {
     return 0
   }
+  # a flop without reset has its RESET_B on a tie cell, or still on a
+  # constant net with no driver at this stage
+  set reset_driver ""
   foreach iterm [$reset_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tiehi* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
+    if {[$iterm isOutputSignal]} { set reset_driver [[[$iterm getInst] getMaster] getName] }
+  }
+  if {$reset_driver eq "" || [string match sg13g2_tie* $reset_driver]} {
+    return 0
   }
   set source [flop_of_driver [[$inst findITerm D] getNet]]
   if {$source ne "" && [dict get $domain [$source getName]] ne [dict get $domain [$inst getName]]} {
@@ -138,7 +143,7 @@ proc release_output {block name} {
 proc stitch {block chain insts domain_var report} {
   upvar $domain_var domain
   set last [expr {[llength $insts] - 1}]
-  for {set tail $last} {$tail > 0} {incr tail -1} {
+  for {set tail $last} {$tail >= 0} {incr tail -1} {
     if {[chain_end_allowed [lindex $insts $tail] domain]} break
   }
   if {$tail != $last} {
@@ -166,8 +171,36 @@ set ranked [lsort -integer -index 0 [lmap inst $flops(clk) { list [lindex [$inst
 set total [llength $ranked]
 set per_chain [expr {($total + $core_chains - 1) / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set group [lmap entry [lrange $ranked [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] { lindex $entry 1 }]
-  set length [stitch $block $chain [route_order $group $band] domain $report]
+  set groups($chain) [lmap entry [lrange $ranked [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] { lindex $entry 1 }]
+}
+
+# Most data registers have no reset. A group without a flop that may end a
+# chain swaps one of its flops for the nearest such flop of a neighbour.
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  if {[llength [lsearch -all -inline -exact [lmap inst $groups($chain) { chain_end_allowed $inst domain }] 1]] > 0} continue
+  set best ""
+  foreach other [list [expr {$chain - 1}] [expr {$chain + 1}]] {
+    if {$other < 0 || $other >= $core_chains} continue
+    set ends [lsearch -all -exact [lmap inst $groups($other) { chain_end_allowed $inst domain }] 1]
+    if {[llength $ends] < 2} continue
+    set index [expr {$other < $chain ? [lindex $ends end] : [lindex $ends 0]}]
+    set best [list $other $index]
+    break
+  }
+  if {$best eq ""} {
+    utl::error FLW 922 "scan chain $chain has no flop with a reset to end on"
+  }
+  lassign $best other index
+  set moved [lindex $groups($other) $index]
+  set back [expr {$other < $chain ? 0 : [llength $groups($chain)] - 1}]
+  set returned [lindex $groups($chain) $back]
+  set groups($other) [lreplace $groups($other) $index $index $returned]
+  set groups($chain) [lreplace $groups($chain) $back $back $moved]
+  utl::info FLW 923 "scan chain $chain takes [$moved getName] from chain $other as its end"
+}
+
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set length [stitch $block $chain [route_order $groups($chain) $band] domain $report]
   utl::info FLW 921 "scan chain $chain on clk: $length flops"
 }
 

@@ -6,7 +6,7 @@ PLACED_NETLIST = $(CHECKS_WORK)/ddce_place.v
 CHAIN_REPORT = $(REPORTS)/scan_chains.txt
 CHECK_ENV = CHECK_SIMULATE="$(CHECK_SIMULATE)"
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-placed test-xcheck scan-shift scan-shift-routed test-scan-shift
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-placed xcheck-routed test-xcheck scan-shift scan-shift-routed test-scan-shift
 
 # four-state reset check
 xcheck: xcheck-rtl xcheck-netlist
@@ -38,3 +38,6 @@ scan-shift-routed: $(STAMPS)/finish.done
 
 test-scan-shift: $(PLACED_NETLIST)
 	$(CHECK_ENV) sh tests/scan/run.sh $(PLACED_NETLIST) $(CHAIN_REPORT) $(CHECKS_WORK)/tests/scan
+
+xcheck-routed: $(STAMPS)/finish.done
+	$(CHECK_ENV) sh scripts/xcheck.sh "routed netlist" $(CHECKS_WORK)/xcheck_routed $(RESULTS)/6_final.v

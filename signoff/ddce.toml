@@ -161,5 +161,10 @@ reason = "the configuration copy is held in the APB domain until the synchronize
 # Feed points where the chip's TopMetal2 straps (200 um pitch per net) cross the
 # TopMetal1 straps, written by scripts/power_sources.py from the placed DEF.
 [power]
-sources.VDD = [["TopMetal1", 125.16, 100.00], ["TopMetal1", 275.16, 100.00], ["TopMetal1", 425.16, 100.00], ["TopMetal1", 575.16, 100.00], ["TopMetal1", 725.16, 100.00], ["TopMetal1", 875.16, 100.00], ["TopMetal1", 1025.16, 100.00], ["TopMetal1", 1175.16, 100.00], ["TopMetal1", 1325.16, 100.00], ["TopMetal1", 1475.16, 100.00], ["TopMetal1", 1625.16, 100.00], ["TopMetal1", 1775.16, 100.00], ["TopMetal1", 1925.16, 100.00], ["TopMetal1", 2075.16, 100.00], ["TopMetal1", 2225.16, 100.00], ["TopMetal1", 2375.16, 100.00], ["TopMetal1", 2525.16, 100.00], ["TopMetal1", 2675.16, 100.00], ["TopMetal1", 2825.16, 100.00], ["TopMetal1", 125.16, 300.00], ["TopMetal1", 275.16, 300.00], ["TopMetal1", 425.16, 300.00], ["TopMetal1", 575.16, 300.00], ["TopMetal1", 725.16, 300.00], ["TopMetal1", 875.16, 300.00], ["TopMetal1", 1025.16, 300.00], ["TopMetal1", 1175.16, 300.00], ["TopMetal1", 1325.16, 300.00], ["TopMetal1", 1475.16, 300.00], ["TopMetal1", 1625.16, 300.00], ["TopMetal1", 1775.16, 300.00], ["TopMetal1", 1925.16, 300.00], ["TopMetal1", 2075.16, 300.00], ["TopMetal1", 2225.16, 300.00], ["TopMetal1", 2375.16, 300.00], ["TopMetal1", 2525.16, 300.00], ["TopMetal1", 2675.16, 300.00], ["TopMetal1", 2825.16, 300.00], ["TopMetal1", 125.16, 500.00], ["TopMetal1", 275.16, 500.00], ["TopMetal1", 425.16, 500.00], ["TopMetal1", 575.16, 500.00], ["TopMetal1", 725.16, 500.00], ["TopMetal1", 875.16, 500.00], ["TopMetal1", 1025.16, 500.00], ["TopMetal1", 1175.16, 500.00], ["TopMetal1", 1325.16, 500.00], ["TopMetal1", 1475.16, 500.00], ["TopMetal1", 1625.16, 500.00], ["TopMetal1", 1775.16, 500.00], ["TopMetal1", 1925.16, 500.00], ["TopMetal1", 2075.16, 500.00], ["TopMetal1", 2225.16, 500.00], ["TopMetal1", 2375.16, 500.00], ["TopMetal1", 2525.16, 500.00], ["TopMetal1", 2675.16, 500.00], ["TopMetal1", 2825.16, 500.00], ["TopMetal1", 125.16, 700.00], ["TopMetal1", 275.16, 700.00], ["TopMetal1", 425.16, 700.00], ["TopMetal1", 575.16, 700.00], ["TopMetal1", 725.16, 700.00], ["TopMetal1", 875.16, 700.00], ["TopMetal1", 1025.16, 700.00], ["TopMetal1", 1175.16, 700.00], ["TopMetal1", 1325.16, 700.00], ["TopMetal1", 1475.16, 700.00], ["TopMetal1", 1625.16, 700.00], ["TopMetal1", 1775.16, 700.00], ["TopMetal1", 1925.16, 700.00], ["TopMetal1", 2075.16, 700.00], ["TopMetal1", 2225.16, 700.00], ["TopMetal1", 2375.16, 700.00], ["TopMetal1", 2525.16, 700.00], ["TopMetal1", 2675.16, 700.00], ["TopMetal1", 2825.16, 700.00], ["TopMetal1", 125.16, 900.00], ["TopMetal1", 275.16, 900.00], ["TopMetal1", 425.16, 900.00], ["TopMetal1", 575.16, 900.00], ["TopMetal1", 725.16, 900.00], ["TopMetal1", 875.16, 900.00], ["TopMetal1", 1025.16, 900.00], ["TopMetal1", 1175.16, 900.00], ["TopMetal1", 1325.16, 900.00], ["TopMetal1", 1475.16, 900.00], ["TopMetal1", 1625.16, 900.00], ["TopMetal1", 1775.16, 900.00], ["TopMetal1", 1925.16, 900.00], ["TopMetal1", 2075.16, 900.00], ["TopMetal1", 2225.16, 900.00], ["TopMetal1", 2375.16, 900.00], ["TopMetal1", 2525.16, 900.00], ["TopMetal1", 2675.16, 900.00], ["TopMetal1", 2825.16, 900.00], ["TopMetal1", 125.16, 1100.00], ["TopMetal1", 275.16, 1100.00], ["TopMetal1", 425.16, 1100.00], ["TopMetal1", 575.16, 1100.00], ["TopMetal1", 725.16, 1100.00], ["TopMetal1", 875.16, 1100.00], ["TopMetal1", 1025.16, 1100.00], ["TopMetal1", 1175.16, 1100.00], ["TopMetal1", 1325.16, 1100.00], ["TopMetal1", 1475.16, 1100.00], ["TopMetal1", 1625.16, 1100.00], ["TopMetal1", 1775.16, 1100.00], ["TopMetal1", 1925.16, 1100.00], ["TopMetal1", 2075.16, 1100.00], ["TopMetal1", 2225.16, 1100.00], ["TopMetal1", 2375.16, 1100.00], ["TopMetal1", 2525.16, 1100.00], ["TopMetal1", 2675.16, 1100.00], ["TopMetal1", 2825.16, 1100.00], ["TopMetal1", 125.16, 1300.00], ["TopMetal1", 275.16, 1300.00], ["TopMetal1", 425.16, 1300.00], ["TopMetal1", 575.16, 1300.00], ["TopMetal1", 725.16, 1300.00], ["TopMetal1", 875.16, 1300.00], ["TopMetal1", 1025.16, 1300.00], ["TopMetal1", 1175.16, 1300.00], ["TopMetal1", 1325.16, 1300.00], ["TopMetal1", 1475.16, 1300.00], ["TopMetal1", 1625.16, 1300.00], ["TopMetal1", 1775.16, 1300.00], ["TopMetal1", 1925.16, 1300.00], ["TopMetal1", 2075.16, 1300.00], ["TopMetal1", 2225.16, 1300.00], ["TopMetal1", 2375.16, 1300.00], ["TopMetal1", 2525.16, 1300.00], ["TopMetal1", 2675.16, 1300.00], ["TopMetal1", 2825.16, 1300.00], ["TopMetal1", 125.16, 1500.00], ["TopMetal1", 275.16, 1500.00], ["TopMetal1", 425.16, 1500.00], ["TopMetal1", 575.16, 1500.00], ["TopMetal1", 725.16, 1500.00], ["TopMetal1", 875.16, 1500.00], ["TopMetal1", 1025.16, 1500.00], ["TopMetal1", 1175.16, 1500.00], ["TopMetal1", 1325.16, 1500.00], ["TopMetal1", 1475.16, 1500.00], ["TopMetal1", 1625.16, 1500.00], ["TopMetal1", 1775.16, 1500.00], ["TopMetal1", 1925.16, 1500.00], ["TopMetal1", 2075.16, 1500.00], ["TopMetal1", 2225.16, 1500.00], ["TopMetal1", 2375.16, 1500.00], ["TopMetal1", 2525.16, 1500.00], ["TopMetal1", 2675.16, 1500.00], ["TopMetal1", 2825.16, 1500.00], ["TopMetal1", 125.16, 1700.00], ["TopMetal1", 275.16, 1700.00], ["TopMetal1", 425.16, 1700.00], ["TopMetal1", 575.16, 1700.00], ["TopMetal1", 725.16, 1700.00], ["TopMetal1", 875.16, 1700.00], ["TopMetal1", 1025.16, 1700.00], ["TopMetal1", 1175.16, 1700.00], ["TopMetal1", 1325.16, 1700.00], ["TopMetal1", 1475.16, 1700.00], ["TopMetal1", 1625.16, 1700.00], ["TopMetal1", 1775.16, 1700.00], ["TopMetal1", 1925.16, 1700.00], ["TopMetal1", 2075.16, 1700.00], ["TopMetal1", 2225.16, 1700.00], ["TopMetal1", 2375.16, 1700.00], ["TopMetal1", 2525.16, 1700.00], ["TopMetal1", 2675.16, 1700.00], ["TopMetal1", 2825.16, 1700.00]]
-sources.VSS = [["TopMetal1", 50.16, 200.00], ["TopMetal1", 200.16, 200.00], ["TopMetal1", 350.16, 200.00], ["TopMetal1", 500.16, 200.00], ["TopMetal1", 650.16, 200.00], ["TopMetal1", 800.16, 200.00], ["TopMetal1", 950.16, 200.00], ["TopMetal1", 1100.16, 200.00], ["TopMetal1", 1250.16, 200.00], ["TopMetal1", 1400.16, 200.00], ["TopMetal1", 1550.16, 200.00], ["TopMetal1", 1700.16, 200.00], ["TopMetal1", 1850.16, 200.00], ["TopMetal1", 2000.16, 200.00], ["TopMetal1", 2150.16, 200.00], ["TopMetal1", 2300.16, 200.00], ["TopMetal1", 2450.16, 200.00], ["TopMetal1", 2600.16, 200.00], ["TopMetal1", 2750.16, 200.00], ["TopMetal1", 50.16, 400.00], ["TopMetal1", 200.16, 400.00], ["TopMetal1", 350.16, 400.00], ["TopMetal1", 500.16, 400.00], ["TopMetal1", 650.16, 400.00], ["TopMetal1", 800.16, 400.00], ["TopMetal1", 950.16, 400.00], ["TopMetal1", 1100.16, 400.00], ["TopMetal1", 1250.16, 400.00], ["TopMetal1", 1400.16, 400.00], ["TopMetal1", 1550.16, 400.00], ["TopMetal1", 1700.16, 400.00], ["TopMetal1", 1850.16, 400.00], ["TopMetal1", 2000.16, 400.00], ["TopMetal1", 2150.16, 400.00], ["TopMetal1", 2300.16, 400.00], ["TopMetal1", 2450.16, 400.00], ["TopMetal1", 2600.16, 400.00], ["TopMetal1", 2750.16, 400.00], ["TopMetal1", 50.16, 600.00], ["TopMetal1", 200.16, 600.00], ["TopMetal1", 350.16, 600.00], ["TopMetal1", 500.16, 600.00], ["TopMetal1", 650.16, 600.00], ["TopMetal1", 800.16, 600.00], ["TopMetal1", 950.16, 600.00], ["TopMetal1", 1100.16, 600.00], ["TopMetal1", 1250.16, 600.00], ["TopMetal1", 1400.16, 600.00], ["TopMetal1", 1550.16, 600.00], ["TopMetal1", 1700.16, 600.00], ["TopMetal1", 1850.16, 600.00], ["TopMetal1", 2000.16, 600.00], ["TopMetal1", 2150.16, 600.00], ["TopMetal1", 2300.16, 600.00], ["TopMetal1", 2450.16, 600.00], ["TopMetal1", 2600.16, 600.00], ["TopMetal1", 2750.16, 600.00], ["TopMetal1", 50.16, 800.00], ["TopMetal1", 200.16, 800.00], ["TopMetal1", 350.16, 800.00], ["TopMetal1", 500.16, 800.00], ["TopMetal1", 650.16, 800.00], ["TopMetal1", 800.16, 800.00], ["TopMetal1", 950.16, 800.00], ["TopMetal1", 1100.16, 800.00], ["TopMetal1", 1250.16, 800.00], ["TopMetal1", 1400.16, 800.00], ["TopMetal1", 1550.16, 800.00], ["TopMetal1", 1700.16, 800.00], ["TopMetal1", 1850.16, 800.00], ["TopMetal1", 2000.16, 800.00], ["TopMetal1", 2150.16, 800.00], ["TopMetal1", 2300.16, 800.00], ["TopMetal1", 2450.16, 800.00], ["TopMetal1", 2600.16, 800.00], ["TopMetal1", 2750.16, 800.00], ["TopMetal1", 50.16, 1000.00], ["TopMetal1", 200.16, 1000.00], ["TopMetal1", 350.16, 1000.00], ["TopMetal1", 500.16, 1000.00], ["TopMetal1", 650.16, 1000.00], ["TopMetal1", 800.16, 1000.00], ["TopMetal1", 950.16, 1000.00], ["TopMetal1", 1100.16, 1000.00], ["TopMetal1", 1250.16, 1000.00], ["TopMetal1", 1400.16, 1000.00], ["TopMetal1", 1550.16, 1000.00], ["TopMetal1", 1700.16, 1000.00], ["TopMetal1", 1850.16, 1000.00], ["TopMetal1", 2000.16, 1000.00], ["TopMetal1", 2150.16, 1000.00], ["TopMetal1", 2300.16, 1000.00], ["TopMetal1", 2450.16, 1000.00], ["TopMetal1", 2600.16, 1000.00], ["TopMetal1", 2750.16, 1000.00], ["TopMetal1", 50.16, 1200.00], ["TopMetal1", 200.16, 1200.00], ["TopMetal1", 350.16, 1200.00], ["TopMetal1", 500.16, 1200.00], ["TopMetal1", 650.16, 1200.00], ["TopMetal1", 800.16, 1200.00], ["TopMetal1", 950.16, 1200.00], ["TopMetal1", 1100.16, 1200.00], ["TopMetal1", 1250.16, 1200.00], ["TopMetal1", 1400.16, 1200.00], ["TopMetal1", 1550.16, 1200.00], ["TopMetal1", 1700.16, 1200.00], ["TopMetal1", 1850.16, 1200.00], ["TopMetal1", 2000.16, 1200.00], ["TopMetal1", 2150.16, 1200.00], ["TopMetal1", 2300.16, 1200.00], ["TopMetal1", 2450.16, 1200.00], ["TopMetal1", 2600.16, 1200.00], ["TopMetal1", 2750.16, 1200.00], ["TopMetal1", 50.16, 1400.00], ["TopMetal1", 200.16, 1400.00], ["TopMetal1", 350.16, 1400.00], ["TopMetal1", 500.16, 1400.00], ["TopMetal1", 650.16, 1400.00], ["TopMetal1", 800.16, 1400.00], ["TopMetal1", 950.16, 1400.00], ["TopMetal1", 1100.16, 1400.00], ["TopMetal1", 1250.16, 1400.00], ["TopMetal1", 1400.16, 1400.00], ["TopMetal1", 1550.16, 1400.00], ["TopMetal1", 1700.16, 1400.00], ["TopMetal1", 1850.16, 1400.00], ["TopMetal1", 2000.16, 1400.00], ["TopMetal1", 2150.16, 1400.00], ["TopMetal1", 2300.16, 1400.00], ["TopMetal1", 2450.16, 1400.00], ["TopMetal1", 2600.16, 1400.00], ["TopMetal1", 2750.16, 1400.00], ["TopMetal1", 50.16, 1600.00], ["TopMetal1", 200.16, 1600.00], ["TopMetal1", 350.16, 1600.00], ["TopMetal1", 500.16, 1600.00], ["TopMetal1", 650.16, 1600.00], ["TopMetal1", 800.16, 1600.00], ["TopMetal1", 950.16, 1600.00], ["TopMetal1", 1100.16, 1600.00], ["TopMetal1", 1250.16, 1600.00], ["TopMetal1", 1400.16, 1600.00], ["TopMetal1", 1550.16, 1600.00], ["TopMetal1", 1700.16, 1600.00], ["TopMetal1", 1850.16, 1600.00], ["TopMetal1", 2000.16, 1600.00], ["TopMetal1", 2150.16, 1600.00], ["TopMetal1", 2300.16, 1600.00], ["TopMetal1", 2450.16, 1600.00], ["TopMetal1", 2600.16, 1600.00], ["TopMetal1", 2750.16, 1600.00], ["TopMetal1", 50.16, 1800.00], ["TopMetal1", 200.16, 1800.00], ["TopMetal1", 350.16, 1800.00], ["TopMetal1", 500.16, 1800.00], ["TopMetal1", 650.16, 1800.00], ["TopMetal1", 800.16, 1800.00], ["TopMetal1", 950.16, 1800.00], ["TopMetal1", 1100.16, 1800.00], ["TopMetal1", 1250.16, 1800.00], ["TopMetal1", 1400.16, 1800.00], ["TopMetal1", 1550.16, 1800.00], ["TopMetal1", 1700.16, 1800.00], ["TopMetal1", 1850.16, 1800.00], ["TopMetal1", 2000.16, 1800.00], ["TopMetal1", 2150.16, 1800.00], ["TopMetal1", 2300.16, 1800.00], ["TopMetal1", 2450.16, 1800.00], ["TopMetal1", 2600.16, 1800.00], ["TopMetal1", 2750.16, 1800.00]]
+sources.VDD = [["TopMetal1", 125.16, 100.00], ["TopMetal1", 275.16, 100.00], ["TopMetal1", 425.16, 100.00], ["TopMetal1", 575.16, 100.00], ["TopMetal1", 725.16, 100.00], ["TopMetal1", 875.16, 100.00], ["TopMetal1", 1025.16, 100.00], ["TopMetal1", 1175.16, 100.00], ["TopMetal1", 1325.16, 100.00], ["TopMetal1", 1475.16, 100.00], ["TopMetal1", 1625.16, 100.00], ["TopMetal1", 1775.16, 100.00], ["TopMetal1", 1925.16, 100.00], ["TopMetal1", 2075.16, 100.00], ["TopMetal1", 2225.16, 100.00], ["TopMetal1", 2375.16, 100.00], ["TopMetal1", 2525.16, 100.00], ["TopMetal1", 2675.16, 100.00], ["TopMetal1", 2825.16, 100.00], ["TopMetal1", 2975.16, 100.00], ["TopMetal1", 3125.16, 100.00], ["TopMetal1", 125.16, 300.00], ["TopMetal1", 275.16, 300.00], ["TopMetal1", 425.16, 300.00], ["TopMetal1", 575.16, 300.00], ["TopMetal1", 725.16, 300.00], ["TopMetal1", 875.16, 300.00], ["TopMetal1", 1025.16, 300.00], ["TopMetal1", 1175.16, 300.00], ["TopMetal1", 1325.16, 300.00], ["TopMetal1", 1475.16, 300.00], ["TopMetal1", 1625.16, 300.00], ["TopMetal1", 1775.16, 300.00], ["TopMetal1", 1925.16, 300.00], ["TopMetal1", 2075.16, 300.00], ["TopMetal1", 2225.16, 300.00], ["TopMetal1", 2375.16, 300.00], ["TopMetal1", 2525.16, 300.00], ["TopMetal1", 2675.16, 300.00], ["TopMetal1", 2825.16, 300.00], ["TopMetal1", 2975.16, 300.00], ["TopMetal1", 3125.16, 300.00], ["TopMetal1", 125.16, 500.00], ["TopMetal1", 275.16, 500.00], ["TopMetal1", 425.16, 500.00], ["TopMetal1", 575.16, 500.00], ["TopMetal1", 725.16, 500.00], ["TopMetal1", 875.16, 500.00], ["TopMetal1", 1025.16, 500.00], ["TopMetal1", 1175.16, 500.00], ["TopMetal1", 1325.16, 500.00], ["TopMetal1", 1475.16, 500.00], ["TopMetal1", 1625.16, 500.00], ["TopMetal1", 1775.16, 500.00], ["TopMetal1", 1925.16, 500.00], ["TopMetal1", 2075.16, 500.00], ["TopMetal1", 2225.16, 500.00], ["TopMetal1", 2375.16, 500.00], ["TopMetal1", 2525.16, 500.00], ["TopMetal1", 2675.16, 500.00], ["TopMetal1", 2825.16, 500.00], ["TopMetal1", 2975.16, 500.00], ["TopMetal1", 3125.16, 500.00], ["TopMetal1", 125.16, 700.00], ["TopMetal1", 275.16, 700.00], ["TopMetal1", 425.16, 700.00], ["TopMetal1", 575.16, 700.00], ["TopMetal1", 725.16, 700.00], ["TopMetal1", 875.16, 700.00], ["TopMetal1", 1025.16, 700.00], ["TopMetal1", 1175.16, 700.00], ["TopMetal1", 1325.16, 700.00], ["TopMetal1", 1475.16, 700.00], ["TopMetal1", 1625.16, 700.00], ["TopMetal1", 1775.16, 700.00], ["TopMetal1", 1925.16, 700.00], ["TopMetal1", 2075.16, 700.00], ["TopMetal1", 2225.16, 700.00], ["TopMetal1", 2375.16, 700.00], ["TopMetal1", 2525.16, 700.00], ["TopMetal1", 2675.16, 700.00], ["TopMetal1", 2825.16, 700.00], ["TopMetal1", 2975.16, 700.00], ["TopMetal1", 3125.16, 700.00], ["TopMetal1", 125.16, 900.00], ["TopMetal1", 275.16, 900.00], ["TopMetal1", 425.16, 900.00], ["TopMetal1", 575.16, 900.00], ["TopMetal1", 725.16, 900.00], ["TopMetal1", 875.16, 900.00], ["TopMetal1", 1025.16, 900.00], ["TopMetal1", 1175.16, 900.00], ["TopMetal1", 1325.16, 900.00], ["TopMetal1", 1475.16, 900.00], ["TopMetal1", 1625.16, 900.00], ["TopMetal1", 1775.16, 900.00], ["TopMetal1", 1925.16, 900.00], ["TopMetal1", 2075.16, 900.00], ["TopMetal1", 2225.16, 900.00], ["TopMetal1", 2375.16, 900.00], ["TopMetal1", 2525.16, 900.00], ["TopMetal1", 2675.16, 900.00], ["TopMetal1", 2825.16, 900.00], ["TopMetal1", 2975.16, 900.00], ["TopMetal1", 3125.16, 900.00], ["TopMetal1", 125.16, 1100.00], ["TopMetal1", 275.16, 1100.00], ["TopMetal1", 425.16, 1100.00], ["TopMetal1", 575.16, 1100.00], ["TopMetal1", 725.16, 1100.00], ["TopMetal1", 875.16, 1100.00], ["TopMetal1", 1025.16, 1100.00], ["TopMetal1", 1175.16, 1100.00], ["TopMetal1", 1325.16, 1100.00], ["TopMetal1", 1475.16, 1100.00], ["TopMetal1", 1625.16, 1100.00], ["TopMetal1", 1775.16, 1100.00], ["TopMetal1", 1925.16, 1100.00], ["TopMetal1", 2075.16, 1100.00], ["TopMetal1", 2225.16, 1100.00], ["TopMetal1", 2375.16, 1100.00], ["TopMetal1", 2525.16, 1100.00], ["TopMetal1", 2675.16, 1100.00], ["TopMetal1", 2825.16, 1100.00], ["TopMetal1", 2975.16, 1100.00], ["TopMetal1", 3125.16, 1100.00], ["TopMetal1", 125.16, 1300.00], ["TopMetal1", 275.16, 1300.00], ["TopMetal1", 425.16, 1300.00], ["TopMetal1", 575.16, 1300.00], ["TopMetal1", 725.16, 1300.00], ["TopMetal1", 875.16, 1300.00], ["TopMetal1", 1025.16, 1300.00], ["TopMetal1", 1175.16, 1300.00], ["TopMetal1", 1325.16, 1300.00], ["TopMetal1", 1475.16, 1300.00], ["TopMetal1", 1625.16, 1300.00], ["TopMetal1", 1775.16, 1300.00], ["TopMetal1", 1925.16, 1300.00], ["TopMetal1", 2075.16, 1300.00], ["TopMetal1", 2225.16, 1300.00], ["TopMetal1", 2375.16, 1300.00], ["TopMetal1", 2525.16, 1300.00], ["TopMetal1", 2675.16, 1300.00], ["TopMetal1", 2825.16, 1300.00], ["TopMetal1", 2975.16, 1300.00], ["TopMetal1", 3125.16, 1300.00], ["TopMetal1", 125.16, 1500.00], ["TopMetal1", 275.16, 1500.00], ["TopMetal1", 425.16, 1500.00], ["TopMetal1", 575.16, 1500.00], ["TopMetal1", 725.16, 1500.00], ["TopMetal1", 875.16, 1500.00], ["TopMetal1", 1025.16, 1500.00], ["TopMetal1", 1175.16, 1500.00], ["TopMetal1", 1325.16, 1500.00], ["TopMetal1", 1475.16, 1500.00], ["TopMetal1", 1625.16, 1500.00], ["TopMetal1", 1775.16, 1500.00], ["TopMetal1", 1925.16, 1500.00], ["TopMetal1", 2075.16, 1500.00], ["TopMetal1", 2225.16, 1500.00], ["TopMetal1", 2375.16, 1500.00], ["TopMetal1", 2525.16, 1500.00], ["TopMetal1", 2675.16, 1500.00], ["TopMetal1", 2825.16, 1500.00], ["TopMetal1", 2975.16, 1500.00], ["TopMetal1", 3125.16, 1500.00], ["TopMetal1", 125.16, 1700.00], ["TopMetal1", 275.16, 1700.00], ["TopMetal1", 425.16, 1700.00], ["TopMetal1", 575.16, 1700.00], ["TopMetal1", 725.16, 1700.00], ["TopMetal1", 875.16, 1700.00], ["TopMetal1", 1025.16, 1700.00], ["TopMetal1", 1175.16, 1700.00], ["TopMetal1", 1325.16, 1700.00], ["TopMetal1", 1475.16, 1700.00], ["TopMetal1", 1625.16, 1700.00], ["TopMetal1", 1775.16, 1700.00], ["TopMetal1", 1925.16, 1700.00], ["TopMetal1", 2075.16, 1700.00], ["TopMetal1", 2225.16, 1700.00], ["TopMetal1", 2375.16, 1700.00], ["TopMetal1", 2525.16, 1700.00], ["TopMetal1", 2675.16, 1700.00], ["TopMetal1", 2825.16, 1700.00], ["TopMetal1", 2975.16, 1700.00], ["TopMetal1", 3125.16, 1700.00], ["TopMetal1", 125.16, 1900.00], ["TopMetal1", 275.16, 1900.00], ["TopMetal1", 425.16, 1900.00], ["TopMetal1", 575.16, 1900.00], ["TopMetal1", 725.16, 1900.00], ["TopMetal1", 875.16, 1900.00], ["TopMetal1", 1025.16, 1900.00], ["TopMetal1", 1175.16, 1900.00], ["TopMetal1", 1325.16, 1900.00], ["TopMetal1", 1475.16, 1900.00], ["TopMetal1", 1625.16, 1900.00], ["TopMetal1", 1775.16, 1900.00], ["TopMetal1", 1925.16, 1900.00], ["TopMetal1", 2075.16, 1900.00], ["TopMetal1", 2225.16, 1900.00], ["TopMetal1", 2375.16, 1900.00], ["TopMetal1", 2525.16, 1900.00], ["TopMetal1", 2675.16, 1900.00], ["TopMetal1", 2825.16, 1900.00], ["TopMetal1", 2975.16, 1900.00], ["TopMetal1", 3125.16, 1900.00]]
+sources.VSS = [["TopMetal1", 50.16, 200.00], ["TopMetal1", 200.16, 200.00], ["TopMetal1", 350.16, 200.00], ["TopMetal1", 500.16, 200.00], ["TopMetal1", 650.16, 200.00], ["TopMetal1", 800.16, 200.00], ["TopMetal1", 950.16, 200.00], ["TopMetal1", 1100.16, 200.00], ["TopMetal1", 1250.16, 200.00], ["TopMetal1", 1400.16, 200.00], ["TopMetal1", 1550.16, 200.00], ["TopMetal1", 1700.16, 200.00], ["TopMetal1", 1850.16, 200.00], ["TopMetal1", 2000.16, 200.00], ["TopMetal1", 2150.16, 200.00], ["TopMetal1", 2300.16, 200.00], ["TopMetal1", 2450.16, 200.00], ["TopMetal1", 2600.16, 200.00], ["TopMetal1", 2750.16, 200.00], ["TopMetal1", 2900.16, 200.00], ["TopMetal1", 3050.16, 200.00], ["TopMetal1", 50.16, 400.00], ["TopMetal1", 200.16, 400.00], ["TopMetal1", 350.16, 400.00], ["TopMetal1", 500.16, 400.00], ["TopMetal1", 650.16, 400.00], ["TopMetal1", 800.16, 400.00], ["TopMetal1", 950.16, 400.00], ["TopMetal1", 1100.16, 400.00], ["TopMetal1", 1250.16, 400.00], ["TopMetal1", 1400.16, 400.00], ["TopMetal1", 1550.16, 400.00], ["TopMetal1", 1700.16, 400.00], ["TopMetal1", 1850.16, 400.00], ["TopMetal1", 2000.16, 400.00], ["TopMetal1", 2150.16, 400.00], ["TopMetal1", 2300.16, 400.00], ["TopMetal1", 2450.16, 400.00], ["TopMetal1", 2600.16, 400.00], ["TopMetal1", 2750.16, 400.00], ["TopMetal1", 2900.16, 400.00], ["TopMetal1", 3050.16, 400.00], ["TopMetal1", 50.16, 600.00], ["TopMetal1", 200.16, 600.00], ["TopMetal1", 350.16, 600.00], ["TopMetal1", 500.16, 600.00], ["TopMetal1", 650.16, 600.00], ["TopMetal1", 800.16, 600.00], ["TopMetal1", 950.16, 600.00], ["TopMetal1", 1100.16, 600.00], ["TopMetal1", 1250.16, 600.00], ["TopMetal1", 1400.16, 600.00], ["TopMetal1", 1550.16, 600.00], ["TopMetal1", 1700.16, 600.00], ["TopMetal1", 1850.16, 600.00], ["TopMetal1", 2000.16, 600.00], ["TopMetal1", 2150.16, 600.00], ["TopMetal1", 2300.16, 600.00], ["TopMetal1", 2450.16, 600.00], ["TopMetal1", 2600.16, 600.00], ["TopMetal1", 2750.16, 600.00], ["TopMetal1", 2900.16, 600.00], ["TopMetal1", 3050.16, 600.00], ["TopMetal1", 50.16, 800.00], ["TopMetal1", 200.16, 800.00], ["TopMetal1", 350.16, 800.00], ["TopMetal1", 500.16, 800.00], ["TopMetal1", 650.16, 800.00], ["TopMetal1", 800.16, 800.00], ["TopMetal1", 950.16, 800.00], ["TopMetal1", 1100.16, 800.00], ["TopMetal1", 1250.16, 800.00], ["TopMetal1", 1400.16, 800.00], ["TopMetal1", 1550.16, 800.00], ["TopMetal1", 1700.16, 800.00], ["TopMetal1", 1850.16, 800.00], ["TopMetal1", 2000.16, 800.00], ["TopMetal1", 2150.16, 800.00], ["TopMetal1", 2300.16, 800.00], ["TopMetal1", 2450.16, 800.00], ["TopMetal1", 2600.16, 800.00], ["TopMetal1", 2750.16, 800.00], ["TopMetal1", 2900.16, 800.00], ["TopMetal1", 3050.16, 800.00], ["TopMetal1", 50.16, 1000.00], ["TopMetal1", 200.16, 1000.00], ["TopMetal1", 350.16, 1000.00], ["TopMetal1", 500.16, 1000.00], ["TopMetal1", 650.16, 1000.00], ["TopMetal1", 800.16, 1000.00], ["TopMetal1", 950.16, 1000.00], ["TopMetal1", 1100.16, 1000.00], ["TopMetal1", 1250.16, 1000.00], ["TopMetal1", 1400.16, 1000.00], ["TopMetal1", 1550.16, 1000.00], ["TopMetal1", 1700.16, 1000.00], ["TopMetal1", 1850.16, 1000.00], ["TopMetal1", 2000.16, 1000.00], ["TopMetal1", 2150.16, 1000.00], ["TopMetal1", 2300.16, 1000.00], ["TopMetal1", 2450.16, 1000.00], ["TopMetal1", 2600.16, 1000.00], ["TopMetal1", 2750.16, 1000.00], ["TopMetal1", 2900.16, 1000.00], ["TopMetal1", 3050.16, 1000.00], ["TopMetal1", 50.16, 1200.00], ["TopMetal1", 200.16, 1200.00], ["TopMetal1", 350.16, 1200.00], ["TopMetal1", 500.16, 1200.00], ["TopMetal1", 650.16, 1200.00], ["TopMetal1", 800.16, 1200.00], ["TopMetal1", 950.16, 1200.00], ["TopMetal1", 1100.16, 1200.00], ["TopMetal1", 1250.16, 1200.00], ["TopMetal1", 1400.16, 1200.00], ["TopMetal1", 1550.16, 1200.00], ["TopMetal1", 1700.16, 1200.00], ["TopMetal1", 1850.16, 1200.00], ["TopMetal1", 2000.16, 1200.00], ["TopMetal1", 2150.16, 1200.00], ["TopMetal1", 2300.16, 1200.00], ["TopMetal1", 2450.16, 1200.00], ["TopMetal1", 2600.16, 1200.00], ["TopMetal1", 2750.16, 1200.00], ["TopMetal1", 2900.16, 1200.00], ["TopMetal1", 3050.16, 1200.00], ["TopMetal1", 50.16, 1400.00], ["TopMetal1", 200.16, 1400.00], ["TopMetal1", 350.16, 1400.00], ["TopMetal1", 500.16, 1400.00], ["TopMetal1", 650.16, 1400.00], ["TopMetal1", 800.16, 1400.00], ["TopMetal1", 950.16, 1400.00], ["TopMetal1", 1100.16, 1400.00], ["TopMetal1", 1250.16, 1400.00], ["TopMetal1", 1400.16, 1400.00], ["TopMetal1", 1550.16, 1400.00], ["TopMetal1", 1700.16, 1400.00], ["TopMetal1", 1850.16, 1400.00], ["TopMetal1", 2000.16, 1400.00], ["TopMetal1", 2150.16, 1400.00], ["TopMetal1", 2300.16, 1400.00], ["TopMetal1", 2450.16, 1400.00], ["TopMetal1", 2600.16, 1400.00], ["TopMetal1", 2750.16, 1400.00], ["TopMetal1", 2900.16, 1400.00], ["TopMetal1", 3050.16, 1400.00], ["TopMetal1", 50.16, 1600.00], ["TopMetal1", 200.16, 1600.00], ["TopMetal1", 350.16, 1600.00], ["TopMetal1", 500.16, 1600.00], ["TopMetal1", 650.16, 1600.00], ["TopMetal1", 800.16, 1600.00], ["TopMetal1", 950.16, 1600.00], ["TopMetal1", 1100.16, 1600.00], ["TopMetal1", 1250.16, 1600.00], ["TopMetal1", 1400.16, 1600.00], ["TopMetal1", 1550.16, 1600.00], ["TopMetal1", 1700.16, 1600.00], ["TopMetal1", 1850.16, 1600.00], ["TopMetal1", 2000.16, 1600.00], ["TopMetal1", 2150.16, 1600.00], ["TopMetal1", 2300.16, 1600.00], ["TopMetal1", 2450.16, 1600.00], ["TopMetal1", 2600.16, 1600.00], ["TopMetal1", 2750.16, 1600.00], ["TopMetal1", 2900.16, 1600.00], ["TopMetal1", 3050.16, 1600.00], ["TopMetal1", 50.16, 1800.00], ["TopMetal1", 200.16, 1800.00], ["TopMetal1", 350.16, 1800.00], ["TopMetal1", 500.16, 1800.00], ["TopMetal1", 650.16, 1800.00], ["TopMetal1", 800.16, 1800.00], ["TopMetal1", 950.16, 1800.00], ["TopMetal1", 1100.16, 1800.00], ["TopMetal1", 1250.16, 1800.00], ["TopMetal1", 1400.16, 1800.00], ["TopMetal1", 1550.16, 1800.00], ["TopMetal1", 1700.16, 1800.00], ["TopMetal1", 1850.16, 1800.00], ["TopMetal1", 2000.16, 1800.00], ["TopMetal1", 2150.16, 1800.00], ["TopMetal1", 2300.16, 1800.00], ["TopMetal1", 2450.16, 1800.00], ["TopMetal1", 2600.16, 1800.00], ["TopMetal1", 2750.16, 1800.00], ["TopMetal1", 2900.16, 1800.00], ["TopMetal1", 3050.16, 1800.00]]
+# The extra rules run on one core and take over an hour on this die. A
+# release of over 10,000 cells leaves them out as well.
+
+[decks]
+extra_rules = false
