@@ -262,3 +262,14 @@ wait buffer       1 x RM_IHPSG13_1P_256x64_c2_bm_bist   the whole input word of 
 ================  ====================================  ===========================================================
 
 The store is read once per frame for the pre-work carrier and written once per frame for the carrier that left the loop, in fixed and different cycles of the frame. Each access decodes its own bank enable from its own address, because at a bank boundary one frame reads carrier ``1024 b`` and writes carrier ``1024 b - 1``. Read data goes into a capture register at the macro, and the 7:1 select follows one cycle later, because the access time at the slow corner is 7.3 to 7.5 ns. The wait buffer is written once for each accepted carrier and read once for each carrier that enters pre-work. A write never falls in the frame cycle reserved for the read, because ``s_axis_tready`` is held low one cycle ahead of it.
+
+Size
+----
+
+The first synthesis of the full design at ``N_CMUL = 6`` gives 57,931 cells, 7,873 of them registers and 411 clock gates, against the estimate of 31,000. The estimate is corrected to about 58,000 cells, for three reasons:
+
+* each 12x12 complex multiplier with its operand selects takes about 4,200 cells, so the array of six takes about 25,000 where the plan counted 15,000;
+* the two-dimensional constellation needs its thresholds, region table and point table in flip-flops (3,688 registers without reset), so the slicer takes about 14,600 cells where the plan counted 8,000;
+* the update unit with its rounded correction, noise accumulator and weights takes about 6,000 cells where the plan counted 1,500.
+
+``N_CMUL`` stays at 6, because it is the only value that keeps the interval at 12 cycles with every multiplier used. At 5 the interval becomes 13 cycles, which misses the throughput goal of 48,000 cycles for 4,000 carriers, and at 7 or 8 the extra multipliers would never be used. The RTL therefore builds only ``N_CMUL = 6`` and stops elaboration for any other value. No logic was added or removed to move the count.

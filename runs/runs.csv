@@ -13,3 +13,5 @@ b4,integrated RTL,routed,0.281,0,-0.051,270 tracks on 265 edges,0,,61,setup and 
 b5,integrated RTL,routed,0.202,0,0.071,588 tracks on 546 edges,0,1207900,61.4,clock tree evened out and repair on the routed layout; routed clock 2.628 ns / 0.470 ns; 2 pins over slew
 b6,integrated RTL,routed,0.202,0,0.071,728 tracks on 597 edges,0,1208120,61.42,routed repair with the limit margins (before the last edits of the flow files); sign-off timing layout and crossings checks all pass; routed clock 2.631 ns / 0.473 ns; placed WNS 0.701 ns
 b7,integrated RTL,routed,0.090,0,0.126,31 tracks on 31 edges,0,1205286,61.37,whole flow rerun with the files as they stand; sign-off timing layout and crossings checks all pass; routed clock 2.469 ns / 0.374 ns; placed WNS 0.546 ns
+f1,integrated RTL,routed,,,,,0,,52,trial outline 3170 x 1980 um in its own variant: flow's final report worst slack +0.51 ns and 52% utilization
+b8,integrated RTL,routed,,,,5 tracks on 5 edges,0,1199006,51.84,outline 3170 x 1980 um; chains end on reset flops; routed clock 2.459 ns / 0.445 ns; flow's final report worst slack +0.39 ns
