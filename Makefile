@@ -28,7 +28,7 @@ bench-ci:
 own-checks: check-floorplan-routed clock-skew-routed scan-shift-routed xcheck xcheck-routed
 
 # whole sign-off of the routed layout, then the own checks
-signoff: signoff-run own-checks
+signoff: signoff-run own-checks views
 
 signoff-run: finish
 	$(SIGNOFF) --out build/signoff/ddce

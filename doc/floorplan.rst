@@ -11,29 +11,23 @@ name, so that the scripts need no hierarchical paths.
 Outline
 -------
 
-The die is 2,920 x 1,825 um (1.6:1) and is set by one variable,
+The die is 3,170 x 1,980 um (1.6:1) and is set by one variable,
 ``DDCE_DIE`` in ``flow/config.mk``. The core keeps a 20 um inset on every
-side. Row snapping moves the core's lower left corner to (20.16, 22.68) um,
-so the core is 2,879.5 x 1,780.4 um, or 5.127 mm2.
+side. Row snapping moves the core's lower left corner to (20.16, 22.68) um.
+The outline was fixed at RTL freeze from the routed cell area of the first
+full pass (runs, Outline at RTL freeze).
 
 =======================================  ============  =============
 Item                                     Area (mm2)    Share of core
 =======================================  ============  =============
-Seven 1024x64 banks (784.48 x 336.46 um)  1.848        36.0 %
-Wait buffer (784.48 x 118.78 um)          0.093         1.8 %
-Standard cells at the 52 % target         0.725        14.1 %
+Seven 1024x64 banks (784.48 x 336.46 um)  1.848        30.5 %
+Wait buffer (784.48 x 118.78 um)          0.093         1.5 %
+Standard cells, routed (run b8)           1.199        19.8 %
 =======================================  ============  =============
 
 Utilization is the area of standard cells (no filler or decap) and macros
-over the core area. The target of 52 % within one point is judged on the
-routed layout, so the standard cells may take 0.674 to 0.776 mm2 after
-scan insertion, the clock tree and all repairs. The outline is fixed at RTL
-freeze from the routed cell area of the first full pass.
-
-The first full pass of the integrated RTL routed 1.205 mm2 of standard cells
-(61.4 %). For 52 % at that cell area the core needs (1.205 + 1.941) / 0.52 =
-6.05 mm2, which at 1.6:1 is a core of 3,111 x 1,945 um and a die of about
-3,150 x 1,990 um. The outline above is kept until the size is fixed.
+over the core area. It is judged on the routed layout at 52 % within one
+point, and run b8 reads 51.84 %.
 
 Macros
 ------
@@ -47,20 +41,20 @@ the horizontal Metal5 straps of the grid cross them.
 ==========  ==============  =============  ============  ===========
 Memory      Position        Orientation    Pins face     Origin (um)
 ==========  ==============  =============  ============  ===========
-bank 0      north strip     R0             south         20.58, 1466.60
-bank 1      north strip     R0             south         864.90, 1466.60
-bank 2      north strip     R0             south         1709.22, 1466.60
-bank 3      south strip     MX             north         426.66, 22.68
-bank 4      south strip     MX             north         1270.98, 22.68
-bank 5      south strip     MX             north         2115.30, 22.68
-bank 6      above bank 5    MX             north         2115.30, 479.14
-wait        above bank 3    MX             north         20.58, 479.14
+bank 0      north strip     R0             south         20.58, 1621.58
+bank 1      north strip     R0             south         864.90, 1621.58
+bank 2      north strip     R0             south         1709.22, 1621.58
+bank 3      south strip     MX             north         676.74, 22.68
+bank 4      south strip     MX             north         1521.06, 22.68
+bank 5      south strip     MX             north         2365.38, 22.68
+bank 6      above bank 5    MX             north         2365.38, 479.14
+wait        west band       MX             north         20.58, 479.14
 ==========  ==============  =============  ============  ===========
 
 The north strip starts at the west corner and the south strip at the east
 corner. Each strip is 3 x 784.48 + 2 x 60 = 2,473.4 um long, which leaves
-406 um free at the northeast corner for the output stage and both revisions'
-output pins, and 406 um at the southwest corner for the clock entry, the APB
+656 um free at the northeast corner for the output stage and both revisions'
+output pins, and 656 um at the southwest corner for the clock entry, the APB
 pins and the register file. Bank 6 lies east-west above bank 5, and the wait
 buffer lies at the west end of the band above the west part of bank 3.
 

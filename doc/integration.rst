@@ -1,13 +1,12 @@
 Integration notes
 =================
 
-The block is a flat hard macro of 2,920 x 1,825 um. Its signal pins lie on
+The block is a flat hard macro of 3,170 x 1,980 um. Its signal pins lie on
 the west, south and east edges, its supply pins are TopMetal1 straps across
 the whole die, and it uses no TopMetal2, which the chip keeps for its own
 grid. Signals are routed on Metal2 to Metal5 only, so the chip may route
 over the block on TopMetal1 between the straps and on TopMetal2 anywhere.
-The outline may still grow when it is fixed at RTL freeze (Floorplan,
-section Outline). The pins then keep their edges.
+The outline was fixed at RTL freeze (Floorplan, section Outline).
 
 Signal pins
 -----------
@@ -18,12 +17,12 @@ Metal2. Coordinates are in um from the die's lower left corner.
 =========================================  =======  =============================  ==========  ===============
 Pins                                       Edge     Span                           Clock       Budget (func)
 =========================================  =======  =============================  ==========  ===============
-``clk``, ``rst_n``                         south    x 20 to 60                     none        asynchronous
-``pclk``, ``presetn``                      south    x 60 to 416                    none        asynchronous
-``apb_*``                                  south    x 60 to 416                    ``pclk``    9.0 ns each way
-``scan_en``, ``test_mode``, ``scan_*``     south    x 60 to 416                    both        4.0 ns each way
-``s_axis_*``                               west     y 638 to 1427                  ``clk``     4.0 ns each way
-``m_axis_*``                               east     y 856 to 1803                  ``clk``     4.0 ns each way
+``clk``, ``rst_n``                         south    x 59 to 60                     none        asynchronous
+``pclk``, ``presetn``                      south    x 61 to 667                    none        asynchronous
+``apb_*``                                  south    x 61 to 667                    ``pclk``    9.0 ns each way
+``scan_en``, ``test_mode``, ``scan_*``     south    x 61 to 667                    both        4.0 ns each way
+``s_axis_*``                               west     y 638 to 1581                  ``clk``     4.0 ns each way
+``m_axis_*``                               east     y 856 to 1022                  ``clk``     4.0 ns each way
 =========================================  =======  =============================  ==========  ===============
 
 Port budgets count from the mean clock arrival at the block's registers.
@@ -32,7 +31,7 @@ loaded with 15 fF. Every port but ``m_axis_tready`` is driven by or captured
 in a flip-flop with no logic between it and the pin. ``m_axis_tready`` steers
 the output register's load enable in the same cycle.
 
-The north edge carries no pins. Its part east of bank 2 (x 2,494 to 2,900)
+The north edge carries no pins. Its part east of bank 2 (x 2,494 to 3,150)
 is where the output stream moves in the ECO revision.
 
 Clock entry
