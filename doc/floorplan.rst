@@ -134,8 +134,9 @@ Every flop is synthesized as ``sg13g2_dfrbpq_1`` and swapped for
 ``scan_en``. After the first global placement the flops are stitched by
 location (``flow/scan_stitch.tcl``):
 
-* the flops of ``clk`` are split west to east into eight groups of equal
-  size, one for each of ``scan_in[7:0]`` and ``scan_out[7:0]``;
+* the flops of ``clk`` are split west to east into eight groups whose sizes
+  differ by one flop at most, one for each of ``scan_in[7:0]`` and
+  ``scan_out[7:0]``;
 * the flops of ``pclk`` form chain 8;
 * each chain runs north through the west half of its group in 40 um bands and
   back south through the east half, so that both of its ends lie near the
@@ -147,10 +148,11 @@ location (``flow/scan_stitch.tcl``):
 The chain order is written to the flow's reports (``scan_chains.txt``).
 Placement then buffers ``scan_en`` into a tree.
 
-Each core chain may hold at most 599 flops, so ``clk`` may have at most
-4,792 registers. The integrated RTL has 7,614 on ``clk`` and 259 on
-``pclk``, so the core chains hold 952 flops each and the floorplan check
-fails them.
+The core chains must be balanced within one flop of each other and hold at
+most 1,000 flops each. The limit keeps the load of a pattern under 40 us at
+the 25 MHz shift clock. The RTL has 7,614 flops on ``clk`` and 293 on
+``pclk``, so the core chains hold 951 or 952 flops. The floorplan check holds
+the placed and the routed layout to both rules.
 
 Clock
 -----

@@ -169,9 +169,10 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 # core chains, balanced groups from west to east
 set ranked [lsort -integer -index 0 [lmap inst $flops(clk) { list [lindex [$inst getLocation] 0] $inst }]]
 set total [llength $ranked]
-set per_chain [expr {($total + $core_chains - 1) / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set groups($chain) [lmap entry [lrange $ranked [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] { lindex $entry 1 }]
+  set first [expr {$chain * $total / $core_chains}]
+  set last [expr {($chain + 1) * $total / $core_chains - 1}]
+  set groups($chain) [lmap entry [lrange $ranked $first $last] { lindex $entry 1 }]
 }
 
 # Most data registers have no reset. A group without a flop that may end a

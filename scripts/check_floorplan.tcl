@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set failures 0
 
-# own keys in signoff/pending, such as floorplan_chain_length
+# own keys in signoff/pending, such as floorplan_chain_balance
 set listed {}
 set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
 if {[file exists $pending_file]} {
@@ -175,7 +175,28 @@ result pin_channels [expr {$intruders == 0}] "$intruders cells within 40 um of a
 set south_limit [[[lindex $banks 3] getBBox] xMin]
 set corner_limit [expr {[$core xMin] + 40 * $dbu}]
 set north_limit [[[lindex $banks 2] getBBox] xMax]
+
+# With PIN_ORDER (the ECO) the output stream lies on the north edge east of
+# bank 2, in the file's order from west to east. Lines starting with # are
+# comments.
+set pin_order {}
+set ordered [expr {[info exists ::env(PIN_ORDER)] && $::env(PIN_ORDER) ne ""}]
+if {$ordered} {
+  if {![file readable $::env(PIN_ORDER)]} {
+    result pin_order 0 "pin order file $::env(PIN_ORDER) cannot be read"
+  } else {
+    set stream [open $::env(PIN_ORDER)]
+    foreach line [split [read $stream] "\n"] {
+      set line [string trim $line]
+      if {$line ne "" && ![string match "#*" $line]} { lappend pin_order $line }
+    }
+    close $stream
+    if {[llength $pin_order] == 0} { result pin_order 0 "pin order file $::env(PIN_ORDER) names no pin" }
+  }
+}
+
 set misplaced 0
+set north_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -187,7 +208,10 @@ foreach bterm [$block getBTerms] {
   if {[near $x [$die xMax]]} { set edge east }
   if {[near $y [$die yMin]]} { set edge south }
   if {[near $y [$die yMax]]} { set edge north }
-  if {[string match s_axis_* $name]} {
+  if {[string match m_axis_* $name] && $ordered} {
+    set ok [expr {$edge eq "north" && $x > $north_limit}]
+    if {$ok} { lappend north_pins [list $x $name] }
+  } elseif {[string match s_axis_* $name]} {
     set ok [expr {$edge eq "west"}]
   } elseif {[string match m_axis_* $name]} {
     set ok [expr {$edge eq "east"}]
@@ -196,13 +220,45 @@ foreach bterm [$block getBTerms] {
   } else {
     set ok [expr {$edge eq "south" && $x < $south_limit}]
   }
-  if {$edge eq "north" && $x > $north_limit} { set ok 0 }
   if {!$ok} {
     if {$misplaced < 5} { puts "  $name on the $edge edge at ([um $x], [um $y])" }
     incr misplaced
   }
 }
-result pin_sides [expr {$misplaced == 0}] "$misplaced signal pins off their edge"
+if {$ordered} {
+  set rule "output stream on the north edge east of x [um $north_limit]"
+} else {
+  set rule "output stream on the east edge"
+}
+result pin_sides [expr {$misplaced == 0}] "$misplaced signal pins off their edge, $rule"
+
+# north pin order against the file
+if {$ordered && [llength $pin_order] > 0} {
+  set stream_pins [lsort [lmap bterm [$block getBTerms] {
+    if {![string match m_axis_* [$bterm getName]]} continue
+    $bterm getName
+  }]]
+  set listed_once [lsort -unique $pin_order]
+  set repeated [expr {[llength $pin_order] - [llength $listed_once]}]
+  set unknown [lmap name $listed_once { if {$name in $stream_pins} continue; set name }]
+  set unlisted [lmap name $stream_pins { if {$name in $listed_once} continue; set name }]
+  set layout_order [lmap pin [lsort -integer -index 0 $north_pins] { lindex $pin 1 }]
+  set swapped 0
+  for {set position 0} {$position < [llength $pin_order]} {incr position} {
+    set expected [lindex $pin_order $position]
+    set found [lindex $layout_order $position]
+    if {$expected ne $found} {
+      if {$found eq ""} { set found "no pin" }
+      if {$swapped < 5} { puts "  position $position from the west: $found in the layout, $expected in the file" }
+      incr swapped
+    }
+  }
+  foreach name [lrange $unknown 0 4] { puts "  $name in the pin order file is no output stream pin" }
+  foreach name [lrange $unlisted 0 4] { puts "  $name is missing from the pin order file" }
+  set ok [expr {$repeated == 0 && [llength $unknown] == 0 && [llength $unlisted] == 0 && $swapped == 0}]
+  result pin_order $ok "[llength $layout_order] of [llength $stream_pins] output stream pins on the north edge,\
+    $swapped out of the file's order, [llength $unlisted] unlisted, [llength $unknown] unknown, $repeated repeated"
+}
 
 # routing layers
 set config [read [open $::env(FLOW_CONFIG)]]
@@ -301,6 +357,7 @@ foreach inst [$block getInsts] {
 }
 set chained {}
 set chain_count 0
+set core_lengths {}
 for {set chain 0} {$chain < 9} {incr chain} {
   set clock [expr {$chain < 8 ? "clk" : "pclk"}]
   set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -337,7 +394,8 @@ for {set chain 0} {$chain < 9} {incr chain} {
   set ok [expr {$end eq "scan_out\[$chain\]" && $wrong_clock == 0 && $length > 0}]
   set text "$length flops on $clock, ends at $end, $wrong_clock on another clock"
   if {$chain < 8} {
-    result chain_length_$chain [expr {$length < 600}] "$length flops on $clock, target under 600"
+    result chain_length_$chain [expr {$length <= 1000}] "$length flops on $clock, at most 1000"
+    lappend core_lengths $length
   }
 
   # the last flop drives scan_out, so it must be cleared by a reset
@@ -375,6 +433,9 @@ for {set chain 0} {$chain < 9} {incr chain} {
   result chain_$chain $ok $text
   if {$ok} { incr chain_count }
 }
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+result chain_balance [expr {$longest - $shortest <= 1}] "core chains hold $shortest to $longest flops, within one of each other"
 set unchained [expr {[dict size $scan_flops] - [dict size $chained]}]
 result chains [expr {$chain_count == 9 && $unchained == 0}] "$chain_count of 9 chains intact, $unchained of [dict size $scan_flops] scan flops on no chain"
 

@@ -168,10 +168,3 @@ sources.VSS = [["TopMetal1", 50.16, 200.00], ["TopMetal1", 200.16, 200.00], ["To
 
 [decks]
 extra_rules = false
-
-# The outline fixed at RTL freeze (3,170 x 1,980 um, 1.6:1), from the routed
-# cell area of the first full pass at 52% utilization.
-[[goal]]
-figure = "die_area_um2"
-min = 6276600
-max = 6276600

@@ -39,6 +39,37 @@ foreach bpin [$bterm getBPins] {
   odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $width}] [expr {$x + $height}] [$die yMax]
 }
 
+# one flop of chain 5 moved into chain 6, so that the two differ by two
+proc first_flop {net} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      }
+    }
+  }
+  error "no scan flop behind [$net getName]"
+}
+set moved_in [first_flop [[$block findBTerm "scan_in\[5\]"] getNet]]
+set moved [$moved_in getInst]
+set after_moved [first_flop [[$moved findITerm Q] getNet]]
+set chain5_net [$moved_in getNet]
+$after_moved disconnect
+$after_moved connect $chain5_net
+set chain6_in [first_flop [[$block findBTerm "scan_in\[6\]"] getNet]]
+set chain6_net [$chain6_in getNet]
+$chain6_in disconnect
+$chain6_in connect [[$moved findITerm Q] getNet]
+$moved_in disconnect
+$moved_in connect $chain6_net
+
 # chain 3 cut at its scan input
 [$block findBTerm "scan_in\[3\]"] disconnect
 
