@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=stream +case=precode +seed=1",
       "+test=stream +case=nuc256 +seed=2",
-      "+test=stream +case=regions +seed=3",
+      "+test=table_reset +case=regions +seed=3",
       "+test=silence +case=frames +seed=4",
       "+test=apply_mid",
       "+test=apply_mid +case=disable",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review added six cases (R2-1 to R2-6). Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review added six cases (R2-1 to R2-6). One case found later by the testbench is kept in the same table (TB-1). Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Per-axis thresholds cannot slice two-dimensional non-uniform constellations.
      - serious
      - Quadrant fold, 15 thresholds per axis, a 16 x 16 region table with a boundary flag and a 64-entry point table.
-     - nuc256, and regions (all 15 thresholds of both axes and 245 of 256 regions)
+     - nuc256, and table_reset on the regions case (each of the 350 table entries, changed alone, changes the output)
    * - DR-4
      - Pilots passed through the precoding kick ``D`` and inflate the noise variance by about 28 dB.
      - serious
@@ -127,3 +127,8 @@ The plan was reviewed against the requirements before design work started, by wo
      - serious
      - The core captures the whole copy into staging registers at once, and the hold bank has no reset.
      - reset_apb (during a pending apply)
+   * - TB-1
+     - ``presetn`` asserted while a table write waited let the core take the address and data that the bus carried during the reset, so another entry changed.
+     - serious
+     - The APB side holds the entry in registers loaded only when the write is accepted, and the core writes from them.
+     - table_reset (fails on the RTL before the fix)

@@ -110,6 +110,8 @@ Writing 1 to ``APPLY`` checks the pattern in ``PATTERN``. A pattern that fails t
 
 ``PENDING`` is also set while the core takes its own copy of the hold bank after a core reset. With no symbol in flight this takes a few cycles.
 
+``PENDING`` clears, and ``DRAINED`` is set for a copy that disables the core, at the latest at the sixth ``pclk`` rising edge after the ``clk`` edge at which the core loads the second part of the copy. For ``DRAINED`` the edge at which the core becomes empty counts instead if it comes later. The bound includes one edge for the synchronizer to resolve. Neither bit changes before that load, and the cycle within the bound is free. With the input idle and no symbol in flight, both bits have settled at the latest at the eighth ``pclk`` rising edge after the write to ``APPLY`` completes.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -121,7 +123,7 @@ table write while the core is not both disabled and drained     completes with `
 table write while the core is disabled and drained              holds ``apb_pready`` low until the entry is written in the core
 table write while the core is in reset                          completes with ``apb_pslverr``, changes nothing
 ``rst_n`` asserted while a table write waits                    completes with ``apb_pslverr``, the entry may or may not be written
-``presetn`` asserted while a table write waits                  the transfer ends with the reset, the entry may or may not be written
+``presetn`` asserted while a table write waits                  the transfer ends with the reset, the entry keeps its old value or takes the written one, no other entry changes
 ``presetn`` asserted while ``PENDING``                          the core loads either the applied set or keeps its own copy, never part of both
 two status snapshots closer than about 20 ``clk`` cycles        the newer one replaces the older, which may never be read
 store read and write in one frame                               fixed and different cycles, no collision
@@ -138,7 +140,7 @@ Resets
 Reset               Effect
 ==================  ==========================================================================================================
 ``rst_n`` alone     The core empties its buffers, clears ``D`` and the noise variance, and requests a copy of the hold bank. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset. The first frame carrier after it is the first processed. Tables are kept. The APB side keeps its registers and hold bank. A pending apply completes when the core has taken its copy. ``CORE_ENABLED`` and ``DRAINED`` read zero during the reset, and ``SYMBOLS``, ``SKIPPED`` and ``NOISE`` read zero from the start of the reset until the next snapshot.
-``presetn`` alone   The register file returns to its reset values, ``PENDING`` and ``REFUSED`` clear, ``HELD`` clears, and ``apb_pready`` is low during the reset. The core keeps running on its own copy and the tables are kept. Status snapshots during the reset, and in the first five ``pclk`` cycles after it, are lost.
+``presetn`` alone   The register file returns to its reset values, ``PENDING`` and ``REFUSED`` clear, ``HELD`` clears, and ``apb_pready`` is low during the reset. The core keeps running on its own copy and the tables are kept. A table write that waits ends with the reset, and what the bus carries during the reset reaches no entry. Status snapshots during the reset, and in the first five ``pclk`` cycles after it, are lost.
 both                Both of the above. The core loads its reset configuration (disabled).
 ==================  ==========================================================================================================
 

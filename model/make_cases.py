@@ -2,6 +2,7 @@
 import argparse
 import cmath
 import math
+import multiprocessing
 import os
 import random
 import sys
@@ -303,7 +304,7 @@ def rotation(degrees):
 
 class Case:
     def __init__(self, name, seed, constellation, snr_db, symbols, mid_symbol=None,
-                 reset_after=0, restart_symbol=None, gain=1.0):
+                 reset_after=0, restart_symbol=None, gain=1.0, table_reset=None):
         self.name = name
         self.seed = seed
         self.constellation = constellation
@@ -313,6 +314,7 @@ class Case:
         self.reset_after = reset_after
         self.restart_symbol = restart_symbol
         self.gain = gain
+        self.table_reset = table_reset
 
 
 def workload():
@@ -368,8 +370,8 @@ def disable():
 
 def regions():
     cfg = config(dx=6, dy=2, margin=2, mu_shift=3, blend_shift=2)
-    return Case("regions", 20, "split64", 35.0, [Symbol(1500, n == 0, cfg) for n in range(2)],
-                gain=0.7)
+    return Case("regions", 20, "split64", 32.0, [Symbol(1500, n == 0, cfg) for n in range(2)],
+                gain=0.7, table_reset=(0x200 + 4 * (16 * 5 + 9), 0x140 + 4 * 6, 0x600 + 4 * 40))
 
 
 def overload():
@@ -430,7 +432,7 @@ def generate(case, directory):
     if mid:
         write_hex(os.path.join(directory, "mid.hex"), [(a << 32) | d for a, d in mid], 11)
     counts = [len(setup), len(beats), 0, len(mid), case.mid_symbol or 0, case.reset_after,
-              restart_beat]
+              restart_beat, 0]
     write_hex(os.path.join(directory, "counts.hex"), counts, 8)
 
     checks = Checks(sent, constellation)
@@ -447,8 +449,87 @@ def generate(case, directory):
                                % (case.name, len(restarted), len(beats) - restart_beat))
         write_hex(os.path.join(directory, "restart.hex"),
                   [model.encode_output(b) for b in restarted], 17)
+    for name in ("table.hex", "kept.hex", "kept_status.hex"):
+        path = os.path.join(directory, name)
+        if os.path.exists(path):
+            os.remove(path)
+    if case.table_reset is not None:
+        kept, kept_status, table = table_reset_outcomes(case, setup, beats, outputs)
+        write_hex(os.path.join(directory, "table.hex"), [(a << 32) | d for a, d in table], 11)
+        write_hex(os.path.join(directory, "kept.hex"), [model.encode_output(b) for b in kept], 17)
+        write_hex(os.path.join(directory, "kept_status.hex"),
+                  [(a << 32) | (b << 16) | c for a, b, c in kept_status], 12)
+        counts[7] = len(table)
+        write_hex(os.path.join(directory, "counts.hex"), counts, 8)
     checks.report(case, constellation, statistics, sigma2, block)
     return checks
+
+
+# table write cut by an apb reset
+
+def perturb(address, value):
+    if address < 0x200:
+        return value - 20 if value + 20 > 0xFFF else value + 20
+    if address < 0x600:
+        return value ^ 0x100
+    return (value & ~0xFFF) | ((value + 24) & 0xFFF)
+
+
+def table_run(setup, beats, changes, references=()):
+    block = model.Block()
+    for address, data in setup:
+        if not block.apb_write(address, changes.get(address, data)):
+            raise RuntimeError("setup write %03x refused" % address)
+    outputs = []
+    for word, last in beats:
+        produced = block.push(word, last)
+        if produced:
+            outputs += produced
+            # a difference from every reference in one symbol is enough, so the rest is not run
+            if references and all(outputs != r[:len(outputs)] for r in references):
+                break
+    return outputs, block.core.status
+
+
+def entry_matters(job):
+    setup, beats, references, address, value = job
+    outputs, _ = table_run(setup, beats, {address: value}, references)
+    return outputs not in references
+
+
+def table_reset_outcomes(case, setup, beats, outputs):
+    pending, bus, later = case.table_reset
+    values = dict(setup)
+    table = [(pending, perturb(pending, values[pending])), (bus, perturb(bus, values[bus])),
+             (later, perturb(later, values[later]))]
+    same, _ = table_run(setup, beats, {})
+    if same != outputs:
+        raise RuntimeError("%s: the table run differs from the model's own" % case.name)
+
+    # The entry under the reset either keeps its old value or takes the new one, and the
+    # two outputs must differ. A write to the bus address, or a lost write to the later
+    # entry, must give neither of them.
+    kept, kept_status = table_run(setup, beats, {pending: table[0][1]})
+    if kept == outputs:
+        raise RuntimeError("%s: the old value of entry %03x changes no output" % (case.name, pending))
+    for changes in ({bus: table[1][1]}, {later: table[2][1]}):
+        for old in ({}, {pending: table[0][1]}):
+            other, _ = table_run(setup, beats, {**changes, **old})
+            if other in (outputs, kept):
+                raise RuntimeError("%s: %s gives an accepted output" % (case.name, changes))
+
+    # a change of any other entry must give neither accepted output
+    jobs = [(setup, beats, (outputs, kept), a, perturb(a, d)) for a, d in setup
+            if 0x100 <= a < 0x700 and a != pending]
+    with multiprocessing.Pool(min(4, os.cpu_count() or 1)) as pool:
+        matters = pool.map(entry_matters, jobs)
+    silent = ["%03x" % job[3] for job, seen in zip(jobs, matters) if not seen]
+    if silent:
+        raise RuntimeError("%s: %d entries change no output: %s"
+                           % (case.name, len(silent), " ".join(silent[:20])))
+    print("%-10s table reset: entry %03x kept or written, bus %03x, later %03x, %d entries "
+          "checked" % (case.name, pending, bus, later, len(jobs)))
+    return kept, kept_status, table
 
 
 class Checks:

@@ -231,6 +231,26 @@ module ddce_registers (
         end
     end
 
+    // table entry held for the core
+    // The core takes the entry from here and not from the bus registers, which
+    // follow the pins, so that a request still crossing when presetn is
+    // asserted writes its own entry or nothing.
+    reg  [9:0]  table_address;
+    reg  [27:0] table_word;
+    wire        table_hold_clk;
+
+    ddce_clock_gate u_gate_table_hold (
+        .clk(pclk),
+        .enable(table_go),
+        .test_enable(scan_en),
+        .gated_clk(table_hold_clk)
+    );
+
+    always @(posedge table_hold_clk) begin
+        table_address <= address;
+        table_word <= write_data;
+    end
+
     assign apb_pready = ready;
     assign apb_pslverr = error_flag;
     assign apb_prdata = read_data;
@@ -449,8 +469,8 @@ module ddce_registers (
     );
 
     always @(posedge table_clk) begin
-        table_addr <= address;
-        table_data <= write_data;
+        table_addr <= table_address;
+        table_data <= table_word;
     end
 
     always @(posedge clk or negedge core_rst_n) begin

@@ -142,7 +142,7 @@ reason = "handshake levels and status flags, each taken through a two-flop synch
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.write_data", "u_registers.address"]
+from = ["u_registers.table_word", "u_registers.table_address"]
 to = ["u_registers.table_data", "u_registers.table_addr"]
 reason = "a table write is held in the APB domain until the synchronized table request loads it"
 
