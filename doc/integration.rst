@@ -72,3 +72,202 @@ y = 200 + 200 k um, and feed points at every crossing with a strap of the
 same net (171 points on each net). The chip grid must offer at least this
 density. The static drop inside the block is held to 2 % of the supply on
 each rail; the drop in the chip's own grid comes on top.
+
+Fill and density
+----------------
+
+The block's GDS carries no metal or active fill. Its rows are closed with
+filler cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``), which draw only the
+cells' own layers. The sign-off DRC runs the PDK's main rules, and its
+extra rules were run once on their own (runs, DRC with the extra rules).
+The PDK's density rules are not part of sign-off, because they apply to the
+chip after fill. They were run once on the base layout of run b8 without
+fill, and report the global densities below.
+
+==========  ===========  ==============  =====================
+Layer       Density      Kit's window    Rules below minimum
+==========  ===========  ==============  =====================
+Activ       17.2 %       35 to 55 %      AFil.g, AFil.g2
+GatPoly     12.7 %       at least 15 %   GFil.g
+Metal1      13.2 %       35 to 60 %      M1.j, M1Fil.h
+Metal2       4.2 %       35 to 60 %      M2.j, M2Fil.h
+Metal3       6.1 %       35 to 60 %      M3.j, M3Fil.h
+Metal4      19.7 %       35 to 60 %      M4.j, M4Fil.h
+Metal5      14.4 %       35 to 60 %      M5.j, M5Fil.h
+TopMetal1    8.2 %       25 to 70 %      TM1.c
+TopMetal2    0.0 %       25 to 70 %      TM2.c
+==========  ===========  ==============  =====================
+
+The chip's fill must therefore reach every layer's minimum inside the
+block's outline too. Inside the outline the fill must keep the PDK's
+spacing from fill to drawn shapes on every layer, and must leave the
+block's signal pins and TopMetal1 straps free. TopMetal2 belongs to the
+chip, which fills it along with its own grid. The block's timing was signed
+off with parasitics extracted without fill, so the capacitance that the
+chip's fill adds to the block's wires is not covered by the block's slack
+and must be checked in the chip's timing.
+
+ECO revision
+------------
+
+In the ECO revision the output stream leaves the block on the north edge,
+east of the north memory strip, where a demapper above the block can take it.
+The 69 ``m_axis_*`` pins move there from the east edge, which then carries no
+pins. Every other pin keeps its edge, place and shape. The stream budgets of
+the ECO are given under Hand-off views, and its constraints are
+``constraints/ddce_eco_func.sdc`` and ``constraints/ddce_eco_shift.sdc``.
+
+The pins are on Metal2, 0.2 um wide and 0.72 um deep from the north edge of
+the die (y 1,979.28 to 1,980), like those of the south edge. They lie in the
+span from the end of bank 2's 10 um halo (x 2,503.7) to the core's east edge
+(x 3,150). The pitch is 9.12 um (19 Metal2 tracks), the largest whole number
+of tracks at which all 69 pins fit the span, and the row is centred in it.
+Pin k, counted from 1 at the west end, has its centre at
+x = 2,508.00 + 9.12 k um.
+
+=========  ==========================================================  ======================
+Pins       Signals, west to east                                       Centres (x, um)
+=========  ==========================================================  ======================
+1 to 5     ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,     2,517.12 to 2,553.60
+           ``m_axis_tuser[0]``, ``m_axis_tuser[1]``
+6 to 37    cell of stream 0: ``m_axis_tdata[0]`` to ``[23]``           2,562.72 to 2,845.44
+           (I and Q), then ``[48]`` to ``[55]`` (weight)
+38 to 69   cell of stream 1: ``m_axis_tdata[24]`` to ``[47]``          2,854.56 to 3,137.28
+           (I and Q), then ``[56]`` to ``[63]`` (weight)
+=========  ==========================================================  ======================
+
+The order is kept in ``eco/ddce_eco_pins.txt``, one pin a line from west to
+east, and the ECO script places the pins from that file.
+
+The order follows the output stage of the base layout and the way the
+demapper uses the word. The registers of the handshake and the side band sit
+at the west end of the output stage (``u_output.valid`` at x 2,593 um, the
+first load of ``m_axis_tready`` at 2,595, ``u_output.last`` at 2,706 and
+``u_output.user`` at 2,795), so the five control pins come first, in the
+order of their registers. The 64 data registers are spread over x 2,750 to
+3,131 with no order by bit, so the data pins are ordered for the demapper.
+Each cell's I, Q and channel-state weight are adjacent, so that the demapper
+can take the two cells into two datapaths side by side, and the bits of each
+field ascend from west to east. The wide pitch leaves the chip's router room
+between the two blocks.
+
+The ECO adds, removes, moves and resizes no cell. The output registers and
+their buffers of the base drive the new routes, which run about 1 mm north
+from the output stage, and the transition at the pins reaches about 1.3 ns
+at the slow corner with the 15 fF load. The clock tree and the wiring of
+every other net are those of the base (runs, ECO revision on the routed
+base).
+
+Hand-off views
+--------------
+
+Both revisions are delivered, and ``make views`` builds the views of each in
+a folder of its own, ``build/views/base`` and ``build/views/eco``. The two
+folders hold the same files:
+
+================================  ==========================================================
+File                              Content
+================================  ==========================================================
+``ddce.gds``                      layout, with the cells and memories merged in
+``ddce.lef``                      abstract: outline, signal pins, supply straps, and
+                                  obstructions over every layer that the block occupies
+``ddce.v``                        routed netlist
+``ddce_slow_1p08V_125C.lib``      timing model at the slow corner, and likewise
+``ddce_typ_1p20V_25C.lib``        at the typical and fast corners
+``ddce_fast_1p32V_m40C.lib``
+``ddce_slow_1p08V_125C.spef``     parasitics at maximum RC, nominal RC and minimum RC
+``ddce_typ_1p20V_25C.spef``
+``ddce_fast_1p32V_m40C.spef``
+``ddce_func.sdc``                 constraints of the functional and scan shift modes
+``ddce_shift.sdc``
+``ddce_pins.txt``                 pin order, one pin a line, each edge under a comment line
+================================  ==========================================================
+
+The parasitics are extracted by OpenROAD with the PDK's OpenRCX rules, which
+hold a single nominal model. The slow and fast corners scale that extraction:
+
+=========  =========  ==========================================
+Corner     RC         Resistance and capacitance against nominal
+=========  =========  ==========================================
+slow       maximum    +12 %
+typical    nominal    as extracted
+fast       minimum    -12 %
+=========  =========  ==========================================
+
+Each timing model is written in a session of its own, with its corner's
+Liberty and SPEF, from the functional constraints without the
+``set_driving_cell`` line. The clock source latency is zero, so every arc
+from ``clk`` or ``pclk`` includes the block's own insertion delay.
+
+Each SDC stands alone. It sources no other file and names no path outside
+the views. Port delays count from the clock pin of a reference register, the
+register whose clock arrival lies nearest the mean arrival of its clock's
+registers at all three corners of that layout:
+
+=========  ===============================================================
+Clock      Reference pin (both revisions)
+=========  ===============================================================
+``clk``    ``u_loop.u_slicer.point_entry[41].entry[11]$_DFF_P_/CLK``
+``pclk``   ``u_registers.symbols[4]$_DFF_PP0_/CLK``
+=========  ===============================================================
+
+The reference pins lie inside the block, so the SDC serves timing of the
+block's netlist with its SPEF. A chip that times the block by its Liberty
+model gets the same relation from the model's arcs.
+
+At the ports, the revisions differ only in the output stream's edge and the
+stream budgets:
+
+=====================================  ====================  ====================
+Item                                   Base                  ECO
+=====================================  ====================  ====================
+``m_axis_*`` pins                      east edge             north edge, east of
+                                                             x 2,494 um
+Output delay of ``m_axis_tdata``,      4.0 ns                5.5 ns
+``_tuser``, ``_tlast``, ``_tvalid``
+Input delay of ``s_axis_tdata``,       4.0 ns                5.0 ns
+``_tvalid``, ``_tlast``
+=====================================  ====================  ====================
+
+``ddce_pins.txt`` of the base is read off its layout, from south to north on
+the west and east edges and from west to east on the south and north edges.
+That of the ECO is the order committed with the ECO script, which lists the
+``m_axis_*`` pins from west to east. The other pins of the ECO are where the
+base has them.
+
+Both revisions carry the cell name ``ddce`` and the same ports, so the chip
+takes every view from one folder. The base matches the chip's present
+floorplan. The ECO serves the revised floorplan, which moves the demapper
+north and is used once the demapper's memory rework is approved.
+
+Checks of the ECO revision
+--------------------------
+
+Besides its sign-off configuration (``signoff/ddce_eco.toml``), the ECO is
+held to the routed base by the project's own checks. ``make own-checks-eco``
+runs all of them, and ``make test-eco-checks`` shows each comparison failing
+on damaged copies of the base.
+
+=========================  ====================================================================
+Target                     Holds
+=========================  ====================================================================
+``check-floorplan-eco``    the floorplan rules of the base on the ECO's routed DEF, with the
+                           ``m_axis_*`` pins on the north edge east of bank 2, in exactly the
+                           order of ``eco/ddce_eco_pins.txt``
+``eco-disturbed``          standard cells added, removed, resized or moved against the base, at
+                           most 4 % of the base's standard cells
+``eco-clock-tree``         every buffer, inverter and clock gate from ``clk`` and ``pclk`` to
+                           the sinks, equal to the base's in name, master, place, orientation
+                           and driver
+``clock-skew-eco``         insertion delay of ``clk`` at most 2.7 ns and skew at most 0.6 ns
+                           over every sink, memories included, at the slow corner
+``scan-shift-eco``         a shift through every chain of the ECO's routed netlist
+``xcheck-eco``             no control output unknown after reset, on the ECO's routed netlist
+=========================  ====================================================================
+
+Standard cells are the instances of LEF class ``CORE``, antenna and tie cells
+included. Filler and decap cells are left out because the router places them
+afresh, and so are the memories. A cell whose master changed counts as
+resized even if it also moved, so each cell counts once. The scan shift takes
+the chain report that the ECO writes, or the base's where the ECO writes none,
+and fails when the report and the netlist list different scan flops.

@@ -15,3 +15,5 @@ b6,integrated RTL,routed,0.202,0,0.071,728 tracks on 597 edges,0,1208120,61.42,r
 b7,integrated RTL,routed,0.090,0,0.126,31 tracks on 31 edges,0,1205286,61.37,whole flow rerun with the files as they stand; sign-off timing layout and crossings checks all pass; routed clock 2.469 ns / 0.374 ns; placed WNS 0.546 ns
 f1,integrated RTL,routed,,,,,0,,52,trial outline 3170 x 1980 um in its own variant: flow's final report worst slack +0.51 ns and 52% utilization
 b8,integrated RTL,routed,0.024,0,0.047,5 tracks on 5 edges,0,1199006,51.84,outline 3170 x 1980 um; chains end on reset flops; routed clock 2.459 ns / 0.445 ns; whole sign-off run: every check passed but record (no recorded figures yet)
+e1,integrated RTL,routed,0.387,0,0.140,none reported,0,,,ECO on b8 with the cones repaired on placement estimates: 32 added 21 moved 36 resized 137 removed (hold buffers of the output paths); slack from the flow's extraction with the ECO SDC; changes not needed and dropped
+e2,integrated RTL,routed,0.023,0,0.047,none reported,0,1199006,51.84,ECO on b8: 69 m_axis pins to the north edge with repair on global routes; no cell added moved or resized; wiring of 69 nets changed; sign-off slack and electrical pass; routed clock 2.459 ns / 0.445 ns

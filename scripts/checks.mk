@@ -41,3 +41,52 @@ test-scan-shift: $(PLACED_NETLIST)
 
 xcheck-routed: $(STAMPS)/finish.done
 	$(CHECK_ENV) sh scripts/xcheck.sh "routed netlist" $(CHECKS_WORK)/xcheck_routed $(RESULTS)/6_final.v
+
+# ECO revision, held to the routed base
+BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ddce/base
+BASE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ddce/base
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ddce/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ddce/eco
+ECO_CHECKS = build/checks/eco
+ECO_PIN_ORDER = eco/ddce_eco_pins.txt
+ECO_DONE = $(FLOW_WORK)/stamps/eco/eco.done
+ECO_COMPARE = PLATFORM_DIR=$(PLATFORM_DIR) BASE_DEF=$(BASE_RESULTS)/6_final.def ECO_DEF=$(ECO_RESULTS)/6_final.def
+
+# A chain report written by the ECO replaces the base's. The shift check fails
+# on a report that lists other flops than the netlist, such as one without a
+# flop that the ECO added.
+ECO_CHAIN_REPORT = $(firstword $(wildcard $(ECO_REPORTS)/scan_chains.txt) $(BASE_REPORTS)/scan_chains.txt)
+
+.PHONY: own-checks-eco check-floorplan-eco eco-disturbed eco-clock-tree clock-skew-eco scan-shift-eco xcheck-eco \
+  test-eco-checks early-eco
+
+own-checks-eco: check-floorplan-eco eco-disturbed eco-clock-tree clock-skew-eco scan-shift-eco xcheck-eco
+
+check-floorplan-eco: $(ECO_DONE) $(ECO_PIN_ORDER)
+	CHECK_STAGE=routed PIN_ORDER=$(ECO_PIN_ORDER) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def \
+	  FLOW_CONFIG=flow/config.mk $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+eco-disturbed: $(ECO_DONE)
+	$(ECO_COMPARE) $(OPENROAD_RUN) scripts/eco_disturbed.tcl
+
+eco-clock-tree: $(ECO_DONE)
+	$(ECO_COMPARE) $(OPENROAD_RUN) scripts/eco_clock_tree.tcl
+
+clock-skew-eco: $(ECO_DONE)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_SDC=$(ECO_RESULTS)/6_final.sdc \
+	  LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef $(LAYOUT_RUN) scripts/clock_skew.tcl
+
+scan-shift-eco: $(ECO_DONE)
+	@echo "chain report: $(ECO_CHAIN_REPORT)"
+	$(CHECK_ENV) sh scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v $(ECO_CHAIN_REPORT) $(ECO_CHECKS)/scan_shift
+
+xcheck-eco: $(ECO_DONE)
+	$(CHECK_ENV) sh scripts/xcheck.sh "ECO routed netlist" $(ECO_CHECKS)/xcheck_routed $(ECO_RESULTS)/6_final.v
+
+# the ECO checks on damaged copies of the routed base
+test-eco-checks: $(BASE_RESULTS)/6_final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) sh tests/eco/run.sh $(BASE_RESULTS)/6_final.def $(FLOW_WORK)/tests/eco
+
+# the ECO's constraints against its limits, on the base's placed layout
+early-eco: $(FLOW_WORK)/stamps/base/place.done
+	signoff run signoff/ddce_eco.toml --early $(BASE_RESULTS)/3_place.def --out build/signoff-early/eco -j $(FLOW_THREADS)

@@ -1,0 +1,115 @@
+ECO revision on the routed base
+===============================
+
+The ECO revision is made by ``make eco`` from the routed base of run b8. The
+script ``eco/ddce_eco.tcl`` moves the 69 pins of the output stream from the
+east edge to the north edge, east of bank 2, in the order of
+``eco/ddce_eco_pins.txt``, and times the layout with the ECO's flow
+constraints (output delay 5.5 ns on the output stream, input delay 5.0 ns on
+the input stream). Only the nets and cells between the stream ports and
+their first registers may be repaired. Every other net and cell, the clock
+network included (3,550 nets, 3,548 cells), is dont_touch while the repair
+runs. The flow's finish then writes the final database, DEF, netlist, SPEF
+and GDS of the variant ``eco``. The whole target takes about one minute on
+four threads, of which the ECO script takes about 25 s, the final report 11 s
+and the GDS merge 22 s.
+
+e1: repair on placement estimates
+---------------------------------
+
+The first run repaired the port cones on placement estimates. These read
+the untouched core far worse than its routing, so setup repair started from
+a miss that the routed layout does not have::
+
+    0 |  0 |  0 |  0 | 0 | 0 | +0.0% | -0.780 | -57.8 | 265 | u_loop.u_slicer.sd2\[23\]$_DFF_P_/D
+    [INFO ECO-0005] cells: 32 added, 21 moved, 36 resized, 137 removed
+
+The paths that missed were frozen, but the repair still worked on the
+cones. It took out 137 buffers of the base's hold repair on the output
+paths, added 32 and resized 35 drivers for load. On the routed layout none
+of this was needed: the output paths met setup by 2.17 ns and hold by
+0.15 ns. The changes were dropped, because the ECO is to change no more
+than timing needs.
+
+Fix: the port nets are routed globally first, and repair times every net on
+global routes. Setup repair also keeps the existing buffers.
+
+e2: global routes before repair
+-------------------------------
+
+On global routes the whole block meets setup with more than the 0.3 ns
+margin (the base reads +0.54 ns in the same two-corner session), so setup
+repair finds nothing, and the port cones need no repair of slew or load::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO ECO-0005] cells: 0 added, 0 moved, 0 resized, 0 removed
+    [INFO ECO-0006] disturbed: 0 of 79621 standard cells (0.00 %, limit 4 %)
+    [INFO ECO-0007] wires of 69 nets taken up
+
+Hold repair named two endpoints inside the 0.15 ns margin, both frozen
+(``u_loop.u_slicer.threshold[11].entry_i[9]``, +0.113 ns on global
+routes), and changed nothing. The router ended with no violation. One
+antenna fault on a new route was cured by a jumper, and check_antennas then
+found none. Global routing reported no overflow.
+
+The final DEF was compared with the base's. Only the 69 moved pins and the
+wiring of their 69 nets differ. Every component, every other net (clock nets
+included) and both supply nets are unchanged, as are the die, the rows and
+the routed netlist (``6_final.v`` matches the base's line for line).
+
+========================================  ===================  ===================
+Figure                                    Base, ECO SDC        ECO
+========================================  ===================  ===================
+Setup, func, slow (flow extraction)       +0.391 ns            +0.391 ns
+Hold, func, fast (flow extraction)        +0.140 ns            +0.140 ns
+Setup, shift, slow (flow extraction)      +4.618 ns            +4.618 ns
+Output stream, setup, slow                +2.71 ns             +2.12 ns
+Output stream, hold, fast                 +0.16 ns             +0.31 ns
+``m_axis_tready`` paths, setup, slow      +2.92 ns             +2.82 ns
+``m_axis_tready`` paths, hold, fast       +0.23 ns             +0.28 ns
+Input stream, setup, slow                 +3.24 ns             +3.24 ns
+Input stream, hold, fast                  +0.24 ns             +0.24 ns
+Setup, sign-off                           +0.024 ns (b8)       +0.023 ns
+Hold, sign-off                            +0.047 ns (b8)       +0.047 ns
+Insertion delay and skew of ``clk``       2.459 / 0.445 ns     2.459 / 0.445 ns
+Standard cells                            79,621               79,621, none added
+                                                               or moved
+========================================  ===================  ===================
+
+The flow's figures come from ``make eco-timing``, one session for each mode
+and corner, with the SPEF of the final report. The sign-off figures of the
+base are those of run b8 under the base constraints. Those of the ECO come
+from ``signoff run signoff/ddce_eco.toml --only slack,electrical``::
+
+    PASS  electrical   19 of 19 items passed, 444 s
+    PASS  slack        39 of 39 items passed, 445 s
+    figures: period_ns=10 setup_slack_ns=0.023274 hold_slack_ns=0.047202
+
+The worst output path is now ``u_output.data[2]`` to ``m_axis_tdata[2]``
+(+2.18 ns at sign-off's slow corner). The existing ``sg13g2_buf_1`` at the
+end of each output path drives about 1 mm of new route and 0.21 pF, with a
+transition of 1.34 ns at the pin (limit 2.5 ns).
+
+Checks that stop the script
+---------------------------
+
+The script stops with an error if the pin-order file does not name every
+``m_axis`` port once (ECO-0010), if a clock net changed (ECO-0011), if a cell
+outside the port cones was moved, resized or removed (ECO-0012), or if any
+other pin moved (ECO-0013). ``make eco-timing`` fails on negative slack
+(ECO-0020). Each was seen to fail on a damaged input: a pin-order file
+without ``m_axis_tdata[63]``, a clock root buffer given a larger master, the
+``s_axis_tready`` pin placed elsewhere, a new cell joined to a leaf clock net
+(the dont_touch flags had to be cleared first, since they refused both the
+buffer and the connection), and a 5 ns clock.
+
+The project's own checks of the ECO agree: ``eco-disturbed`` finds 0.00 %
+of the standard cells disturbed, ``eco-clock-tree`` finds all 3,548 tree
+cells as in the base, and ``clock-skew-eco`` passes. ``check-floorplan-eco``
+passes the pins and their order and fails only ``chain_balance`` (core chains
+of 950 to 952 flops), as the base does, since the ECO keeps the base's
+chains.
+
+Not checked here: the full sign-off of the ECO (frozen items, equivalence,
+DRC, LVS, antennas, power and drop). The scan chains are those of the base,
+since no flop was added.
