@@ -138,19 +138,4 @@ check-floorplan-routed: $(STAMPS)/finish.done
 	CHECK_STAGE=routed PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RESULTS)/6_final.def FLOW_CONFIG=flow/config.mk \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-# hand-off views of the routed block: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
-VIEWS = build/views/$(FLOW_VARIANT)
-VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-
-views: $(STAMPS)/finish.done
-	@mkdir -p $(VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) LAYOUT_DB=$(RESULTS)/6_final.odb \
-	    LAYOUT_SPEF=$(RESULTS)/6_final.spef $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/ddce.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/ddce.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/ddce.spef
-	cp constraints/ddce_func.sdc $(VIEWS)/ddce_func.sdc
-	cp constraints/ddce_shift.sdc $(VIEWS)/ddce_shift.sdc
-	cp constraints/ddce_interface.sdc $(VIEWS)/ddce_interface.sdc
+include flow/views.mk

@@ -3,27 +3,31 @@ set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 
 # one corner a session, so that each view gets its own corner's delays
-foreach lib [glob $platform/lib/sg13g2_stdcell_${corner}.lib] {
-  read_liberty $lib
-}
+read_liberty $platform/lib/sg13g2_stdcell_${corner}.lib
 foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
   read_liberty [lindex [glob $platform/lib/${macro}_[lindex [split $corner _] 0]_*.lib] 0]
 }
 read_db $::env(LAYOUT_DB)
 
 # The model must not carry the driving cell of the block's own budget, so the
-# constraints are read without that line.
-set stream [open constraints/ddce_interface.sdc]
-set interface [regsub -all -line {^set_driving_cell .*$} [read $stream] {}]
+# hand-off constraints are read without that line.
+set stream [open $views/ddce_func.sdc]
+set functional [regsub -all -line {^set_driving_cell .*$} [read $stream] {}]
 close $stream
-set stream [open constraints/ddce_func.sdc]
-set functional [string map [list "source constraints/ddce_interface.sdc" $interface] [read $stream]]
-close $stream
-set stream [open $views/view_${corner}.sdc w]
+set model_sdc $::env(VIEW_WORK)/model_${corner}.sdc
+set stream [open $model_sdc w]
 puts $stream $functional
 close $stream
-read_sdc $views/view_${corner}.sdc
-read_spef $::env(LAYOUT_SPEF)
+read_sdc $model_sdc
+
+# every reference register of the hand-off constraints is in this layout
+foreach {match pin} [regexp -all -inline {reference_pin \[get_pins \{([^\}]+)\}\]} $functional] {
+  if {[llength [get_pins $pin]] != 1} {
+    puts "Error: reference pin $pin is not in the layout"
+    exit 1
+  }
+}
+read_spef $views/ddce_${corner}.spef
 set_propagated_clock [all_clocks]
 
 # the source latency is the chip's
