@@ -17,13 +17,13 @@ side. Row snapping moves the core's lower left corner to (20.16, 22.68) um.
 The outline was fixed at RTL freeze from the routed cell area of the first
 full pass (runs, Outline at RTL freeze).
 
-=======================================  ============  =============
-Item                                     Area (mm2)    Share of core
-=======================================  ============  =============
-Seven 1024x64 banks (784.48 x 336.46 um)  1.848        30.5 %
-Wait buffer (784.48 x 118.78 um)          0.093         1.5 %
-Standard cells, routed (run b8)           1.199        19.8 %
-=======================================  ============  =============
+=========================================  ============  =============
+Item                                       Area (mm2)    Share of core
+=========================================  ============  =============
+Seven 1024x64 banks (784.48 x 336.46 um)   1.848         30.5 %
+Wait buffer (784.48 x 118.78 um)           0.093         1.5 %
+Standard cells, routed (run b8)            1.199         19.8 %
+=========================================  ============  =============
 
 Utilization is the area of standard cells (no filler or decap) and macros
 over the core area. It is judged on the routed layout at 52 % within one
@@ -111,15 +111,15 @@ edges) and Metal3 (east and west edges).
 Power grid
 ----------
 
-==============  ==========  ===========================  ====================================
-Layer           Direction   Width and pitch              Role
-==============  ==========  ===========================  ====================================
-Metal1          east-west   0.44 um, every row           follow-pin rails of the cells
-Metal5          east-west   3.0 um, 20 um per pair       over each memory, crossing its
-                                                         Metal4 supply bars (macro grid)
-TopMetal1       north-south 6.0 um, 150 um per net,      the block's supply pins, joined down
-                            VDD and VSS 75 um apart      to the rails and to the Metal5 straps
-==============  ==========  ===========================  ====================================
+==============  ===========  ===========================  ====================================
+Layer           Direction    Width and pitch              Role
+==============  ===========  ===========================  ====================================
+Metal1          east-west    0.44 um, every row           follow-pin rails of the cells
+Metal5          east-west    3.0 um, 20 um per pair       over each memory, crossing its
+                                                          Metal4 supply bars (macro grid)
+TopMetal1       north-south  6.0 um, 150 um per net,      the block's supply pins, joined down
+                             VDD and VSS 75 um apart      to the rails and to the Metal5 straps
+==============  ===========  ===========================  ====================================
 
 TopMetal2 carries nothing of the block. The chip's TopMetal2 straps cross the
 TopMetal1 straps and feed them. The memories' ``VDDARRAY!`` joins ``VDD``.
