@@ -7,10 +7,11 @@ include eco/eco.mk
 include scripts/checks.mk
 include model/model.mk
 
-SIGNOFF = signoff run signoff/ddce.toml -j $(THREADS)
-SIGNOFF_ECO = signoff run signoff/ddce_eco.toml -j $(THREADS)
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF = signoff run signoff/ddce.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+SIGNOFF_ECO = signoff run signoff/ddce_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-.PHONY: test ci bench bench-ci own-checks signoff signoff-run signoff-eco worst-paths
+.PHONY: test ci bench bench-ci own-checks signoff signoff-run signoff-eco release worst-paths
 
 # the landing test: RTL checks, the flow through placement and the checks on it
 test: ci
@@ -40,6 +41,11 @@ signoff-run: finish
 
 signoff-eco: eco
 	$(SIGNOFF_ECO) --out build/signoff/ddce_eco
+
+# the release bars on both revisions, once make signoff has passed
+release: finish eco
+	signoff run signoff/ddce.toml -j $(THREADS) --release --out build/signoff/release/ddce
+	signoff run signoff/ddce_eco.toml -j $(THREADS) --release --out build/signoff/release/ddce_eco
 
 # the ten worst setup endpoints at the slow corner and hold endpoints at the
 # fast corner, with the parasitics of the last whole sign-off run
