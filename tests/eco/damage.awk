@@ -1,7 +1,7 @@
 # Usage: awk -v every=N [-v tree=1] -f damage.awk BASE.def > DAMAGED.def
 # Moves every Nth logic cell by one site. With tree=1 it also resizes one
-# clock buffer, moves one clock gate, removes the antenna diode and adds a
-# buffer in its place. What was changed goes to standard error.
+# clock buffer, moves one clock gate, removes one tie cell and adds a buffer
+# in its place. What was changed goes to standard error.
 function note(text) { print text > "/dev/stderr" }
 
 function shift_x(line,    count, field, i) {
@@ -32,10 +32,10 @@ function shift_x(line,    count, field, i) {
 inside && $1 == "-" {
   name = $2
   master = $3
-  if (tree && master == "sg13g2_antennanp" && removed == "") {
+  if (tree && master ~ /^sg13g2_tie(hi|lo)$/ && name ~ /^[A-Za-z0-9_.]+$/ && removed == "") {
     removed = name
     added_line = $0
-    sub(/- [^ ]+ sg13g2_antennanp/, "- eco_test_added sg13g2_buf_1", added_line)
+    sub(/- [^ ]+ sg13g2_tie(hi|lo)/, "- eco_test_added sg13g2_buf_1", added_line)
     note("removed " name)
     next
   }
@@ -63,10 +63,13 @@ inside && $1 == "-" {
   next
 }
 
-# nets lose their pin on the removed diode
-tree && removed != "" && index($0, "( " removed " A )") {
-  sub("\\( " removed " A \\) ", "")
-  sub(" \\( " removed " A \\)", "")
+# nets lose their pin on the removed tie cell
+tree && removed != "" {
+  for (pin_index = 0; pin_index < 2; pin_index++) {
+    target = "( " removed (pin_index ? " L_LO )" : " L_HI )")
+    at = index($0, target)
+    if (at) $0 = substr($0, 1, at - 1) substr($0, at + length(target) + 1)
+  }
 }
 
 { print }
