@@ -151,7 +151,9 @@ can take the two cells into two datapaths side by side, and the bits of each
 field ascend from west to east. The wide pitch leaves the chip's router room
 between the two blocks.
 
-The ECO adds, removes, moves and resizes no cell. The output registers and
+The ECO script adds, removes, moves and resizes no cell. The router's
+antenna repair may add a diode on a new route, and on the delivered ECO it
+added one. The output registers and
 their buffers of the base drive the new routes, which run about 1 mm north
 from the output stage, and the transition at the pins reaches about 1.3 ns
 at the slow corner with the 15 fF load. The clock tree and the wiring of
@@ -204,12 +206,12 @@ the views. Port delays count from the clock pin of a reference register, the
 register whose clock arrival lies nearest the mean arrival of its clock's
 registers at all three corners of that layout:
 
-=========  ===============================================================
-Clock      Reference pin (both revisions)
-=========  ===============================================================
-``clk``    ``u_loop.u_slicer.point_entry[41].entry[11]$_DFF_P_/CLK``
-``pclk``   ``u_registers.symbols[4]$_DFF_PP0_/CLK``
-=========  ===============================================================
+=========  ===========================================================  ===========================================================
+Clock      Reference pin, base                                          Reference pin, ECO
+=========  ===========================================================  ===========================================================
+``clk``    ``u_loop.u_predictor.hint_pre[45]$_DFF_P_/CLK``               ``u_loop.u_predictor.hint_pre[47]$_DFF_P_/CLK``
+``pclk``   ``u_registers.table_address[3]$_DFF_P_/CLK``                  ``u_registers.table_address[3]$_DFF_P_/CLK``
+=========  ===========================================================  ===========================================================
 
 The reference pins lie inside the block, so the SDC serves timing of the
 block's netlist with its SPEF. A chip that times the block by its Liberty

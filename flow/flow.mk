@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 .PHONY: views synth equiv floorplan place cts route finish early check-floorplan check-floorplan-routed test-check-floorplan \
-  clock-skew clock-skew-routed placed-timing placed-image FORCE
+  clock-skew clock-skew-routed placed-timing placed-image routed-image FORCE
 
 # Each stage is redone when the content of its inputs changes. A stage's .sha
 # file is rewritten only when the hash differs, and its stamp depends on that
@@ -121,6 +121,12 @@ placed-image: $(STAMPS)/place.done
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=doc/images/placed.png \
 	  $(OPENROAD_RUN) flow/placed_image.tcl
+
+# picture of a routed revision (make routed-image FLOW_VARIANT=eco for the ECO)
+routed-image:
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RESULTS)/6_final.def \
+	  LAYOUT_IMAGE=doc/images/routed_$(FLOW_VARIANT).png $(OPENROAD_RUN) flow/placed_image.tcl
 
 test-check-floorplan: $(STAMPS)/place.done
 	sh tests/floorplan/run.sh $(PLACED_DEF) $(FLOW_WORK)/tests/$(FLOW_VARIANT)

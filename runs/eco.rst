@@ -90,6 +90,24 @@ The worst output path is now ``u_output.data[2]`` to ``m_axis_tdata[2]``
 end of each output path drives about 1 mm of new route and 0.21 pF, with a
 transition of 1.34 ns at the pin (limit 2.5 ns).
 
+e3: the ECO on run b9
+---------------------
+
+Run b9 is the base rebuilt with the held table entry and the balanced scan
+chains. ``make eco`` made the same changes on it: 69 pins, the wiring of
+their 69 nets, no cell added, moved, resized or removed by the script. The
+router's antenna repair then put one antenna diode (``ANTENNA_1``) on a new
+output route, which the own count of disturbed instances shows (1 of 80,806
+standard cells). The ECO's flow timing (``make eco-timing``) read +0.464 ns
+of setup and +0.163 ns of hold in the functional mode, and the insertion
+delay and skew of ``clk`` stayed at 2.438 ns and 0.377 ns, as in b9. The
+whole sign-off of e3 passed (runs, Sign-off of both revisions).
+
+A first whole sign-off of e3, started beside the base's extra DRC run, was
+stopped by the machine's memory limit during its DRC step, after every
+other check had passed. The sign-off runs of ``make signoff`` now go one
+after the other.
+
 Checks that stop the script
 ---------------------------
 

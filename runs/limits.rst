@@ -1,8 +1,8 @@
 What limits the base revision
 =============================
 
-The paths below come from the routed base layout of run b9 (commit
-531cc16's flow, built from an empty build folder), timed in the functional
+The paths below come from the routed base layout of run b9 (a clean
+checkout of commit 4ecc529, built from an empty build folder), timed in the functional
 mode by ``scripts/worst_paths.tcl`` with the parasitics that the sign-off
 run extracted for each corner and the functional constraints. The worst
 path to each endpoint is taken, and the tables are written by

@@ -1,0 +1,93 @@
+Sign-off of both revisions, runs b9 and e3
+==========================================
+
+Both revisions were rebuilt from a clean checkout of commit 4ecc529, with an
+empty build folder, eight threads and ``make signoff SIGNOFF_FLAGS=--record``.
+The base was built from RTL to GDS (run b9), signed off, and held to the own
+checks. The run then stopped at ``test-eco-checks``, the bad-input test of
+the ECO checks::
+
+    the added cell was not counted
+    the removed cell was not counted
+    TEST FAIL: the ECO checks missed a damaged layout
+    make: *** [scripts/checks.mk:88: test-eco-checks] Error 1
+
+The damage script removed an antenna diode and put a buffer in its place,
+but the routed base of b9 has no antenna diode, so nothing was removed or
+added. The script now removes a tie cell (commit aaabe90), and the test
+passed on the same b9 layout. The remaining targets (``signoff-eco``,
+``own-checks-eco``, ``views``) ran in the same build folder from commit
+4ecc529, since none of them reads the damage script. The ECO (run e3) was
+made by ``make eco`` from b9's routed database.
+
+Sign-off
+--------
+
+::
+
+    PASS  drc          3 of 3 items passed, 2082 s
+    figures: bench_cycles_per_4000_carriers=48000 synth_cells=59127 die_area_um2=6.2766e+06
+      cell_area_um2=1.2042e+06 wire_length_um=5.6528e+06 power_mw=25.663 period_ns=10
+      setup_slack_ns=0.069119 hold_slack_ns=0.095463 timed_endpoints=35142
+    SIGNOFF PASS ddce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    PASS  frozen       4 of 4 items passed, 555 s
+    PASS  drc          3 of 3 items passed, 2196 s
+    figures: bench_cycles_per_4000_carriers=48000 synth_cells=59127 die_area_um2=6.2766e+06
+      cell_area_um2=1.2042e+06 wire_length_um=5.7328e+06 power_mw=25.681 period_ns=10
+      setup_slack_ns=0.069119 hold_slack_ns=0.095463 timed_endpoints=35142
+    SIGNOFF PASS ddce_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``record`` is not applicable because ``--record`` wrote the figures of both
+runs to runs/signoff.csv. The base's figures replace those of run b8.
+
+==================================  ===================  ===================
+Figure                              Base (b9)            ECO (e3)
+==================================  ===================  ===================
+Setup slack, func, slow             +0.069 ns            +0.069 ns
+Setup slack, shift, slow            +3.984 ns            +3.984 ns
+Hold slack, func, fast              +0.095 ns            +0.095 ns
+Clock latency (mean), clk, slow     2.314 ns             2.314 ns
+Clock skew (sign-off's measure)     0.454 ns             0.454 ns
+Port skew                           0.162 ns             0.162 ns
+Static IR drop, worst rail          0.10 % (1.2 mV)      0.10 % (1.2 mV)
+Power at the workload               25.66 mW             25.68 mW
+Wire length                         5,652,809 um         5,732,759 um
+Frozen: cells added, removed,       not applicable       0, 0, 0, 0
+resized, moved
+Frozen: nets rerouted               not applicable       69
+==================================  ===================  ===================
+
+The ECO's worst paths are the base's, inside the loop (runs, What limits
+the base revision), because the ECO changed only the output stream's wiring.
+On run e2 the output stream had +2.18 ns of setup slack at its 5.5 ns
+budget (runs, ECO revision on the routed base).
+
+Own checks
+----------
+
+================================  ===================================  ===================================
+Check                             Base (b9)                            ECO (e3)
+================================  ===================================  ===================================
+Floorplan, pins, utilization      pass, 51.92 %                        pass, 51.92 %, 69 of 69 pins in the
+                                                                       committed order
+Core scan chains                  951 to 952 flops, balanced           as the base
+Clock insertion and skew, slow    2.438 ns and 0.377 ns                2.438 ns and 0.377 ns
+Scan shift                        9 chains, 1,983 shifts               9 chains, 1,983 shifts
+Four-state reset check            RTL, synthesized and routed          routed ECO netlist
+                                  netlists
+Disturbed instances               not applicable                       1 of 80,806 (0.00 %), limit 4 %
+Clock-tree cells                  not applicable                       3,656 equal in name, master, place,
+                                                                       orientation and driver
+================================  ===================================  ===================================
+
+The one disturbed instance of the ECO is an antenna diode (``ANTENNA_1``)
+that the router's antenna repair put on one of the new output routes. The
+ECO script counts its changes before routing and reports none, and the
+sign-off command's frozen check reports no added cell (``cells_added`` = 0);
+the own count includes the diode. No cell of the base was moved, resized or
+removed.
+
+Not run in this record: the kit's extra DRC rules (runs, DRC with the
+extra rules) and the density rules (integration notes, section Fill and
+density).
