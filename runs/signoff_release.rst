@@ -88,6 +88,23 @@ sign-off command's frozen check reports no added cell (``cells_added`` = 0);
 the own count includes the diode. No cell of the base was moved, resized or
 removed.
 
+Release bars
+------------
+
+``make release`` then ran ``signoff run --release`` on the same two layouts,
+in the same build folder, one after the other. Both passed, and the record
+check now compared every figure with runs/signoff.csv::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  frozen       4 of 4 items passed, 570 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddce_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Each release run noted that the kit's extra DRC rules were not run, as for
+any release of over 10,000 cells.
+
 Not run in this record: the kit's extra DRC rules (runs, DRC with the
 extra rules) and the density rules (integration notes, section Fill and
 density).
