@@ -14,6 +14,16 @@ the machine's memory limit while a whole sign-off ran beside it. Of its
 parts, the two that had finished (latch-up rules LU.a and LU.d) reported no
 marker.
 
-The second attempt had finished the main rules (wells, front end and back
-end, no marker) and was still running the extra rules when this record was
-written.
+The second attempt passed the main rules (wells, front end and back end,
+no marker) and ran the extra deck (``sg13g2_maximal.drc``) on one core. The
+sign-off command stopped it at its time-out::
+
+    ERROR drc          2 of 3 items passed, 11372 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 3:09:39
+    Maximum resident set size (kbytes): 8670304
+
+So no result of the extra rules exists for this layout, and the item stays
+open. A complete run needs a larger ``patience`` in a copy of the
+configuration and a machine free of other runs for several hours, since the
+deck runs on one core.

@@ -105,6 +105,27 @@ check now compared every figure with runs/signoff.csv::
 Each release run noted that the kit's extra DRC rules were not run, as for
 any release of over 10,000 cells.
 
+Uninterrupted run at commit c6f806a
+-----------------------------------
+
+Once the test was mended, ``make signoff`` was run again on a fresh clone
+of commit c6f806a with an empty build folder and eight threads, without
+``--record``. It finished with exit status 0 after 1 h 16 min::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    TEST PASS: the ECO checks reject the damaged tree and the 4% overrun, and count exactly
+    PASS  frozen       4 of 4 items passed, 478 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddce_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check of both revisions passed again with the figures above
+(utilization 51.92 %, chains of 951 to 952 flops, insertion delay 2.438 ns
+and skew 0.377 ns, 69 of 69 pins in order, 3,656 tree cells equal), and the
+views of both revisions were built. The routed DEFs of both revisions are
+identical to those of the build at commit 4ecc529, on which the release
+bars ran.
+
 Not run in this record: the kit's extra DRC rules (runs, DRC with the
 extra rules) and the density rules (integration notes, section Fill and
 density).
