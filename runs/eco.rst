@@ -108,6 +108,31 @@ stopped by the machine's memory limit during its DRC step, after every
 other check had passed. The sign-off runs of ``make signoff`` now go one
 after the other.
 
+The ECO's configuration on the base constraints
+-----------------------------------------------
+
+The ECO's sign-off configuration must reject the base's 4.0 ns stream
+budgets, or it could pass an ECO that kept them. It was run on the routed
+base of b9 (commit c6f806a) with the base's constraints in place of the
+ECO's, through its ``[vars]``::
+
+    signoff run signoff/ddce_eco.toml -D func_sdc=constraints/ddce_func.sdc \
+      -D shift_sdc=constraints/ddce_shift.sdc \
+      -D layout=build/flow/results/ihp-sg13g2/ddce/base --only sdc
+
+It failed on the stream budgets in both modes, and on nothing else::
+
+    FAIL  sdc          17 of 21 items passed, 512 s
+      fail input_delay/func: s_axis_tdata[0], ... and 50 more: [0, 4] ns against
+        the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 5)
+      fail output_delay/func: m_axis_tdata[0], ... and 65 more: [0, 4] ns against
+        the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 5.5)
+      fail input_delay/shift: (as in func)
+      fail output_delay/shift: (as in func)
+
+The other 17 items (reading, derates, periods, uncertainties, drivers,
+loads and clock targets) passed.
+
 Checks that stop the script
 ---------------------------
 
