@@ -90,3 +90,19 @@ test-eco-checks: $(BASE_RESULTS)/6_final.def
 # the ECO's constraints against its limits, on the base's placed layout
 early-eco: $(FLOW_WORK)/stamps/base/place.done
 	signoff run signoff/ddce_eco.toml --early $(BASE_RESULTS)/3_place.def --out build/signoff-early/eco -j $(FLOW_THREADS)
+
+# Antenna rules with each diode counted only from the layer that joins it, on
+# the GDS of both revisions. Not part of the sign-off run: the two decks take
+# about 40 minutes each on one core, so they run side by side.
+.PHONY: antenna-strict test-antenna-strict
+
+antenna-strict: $(ECO_DONE)
+	@mkdir -p build/checks
+	sh scripts/antenna_strict.sh $(BASE_RESULTS)/6_final.gds ddce build/checks/antenna/base > build/checks/antenna-base.txt 2>&1 & base=$$!; \
+	sh scripts/antenna_strict.sh $(ECO_RESULTS)/6_final.gds ddce build/checks/antenna/eco > build/checks/antenna-eco.txt 2>&1 & eco=$$!; \
+	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; \
+	echo "base:"; cat build/checks/antenna-base.txt; echo "eco:"; cat build/checks/antenna-eco.txt; \
+	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ]
+
+test-antenna-strict:
+	sh tests/antenna/run.sh build/checks/tests/antenna
