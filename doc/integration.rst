@@ -78,8 +78,10 @@ Fill and density
 
 The block's GDS carries no metal or active fill. Its rows are closed with
 filler cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``), which draw only the
-cells' own layers. The sign-off DRC runs the PDK's main rules, and its
-extra rules were run once on their own (runs, DRC with the extra rules).
+cells' own layers. The sign-off DRC runs the PDK's main rules. Its
+extra rules were run once on each revision on their own, and gave no marker
+except that the latch-up rules LU.c and LU.c1 had not finished (runs, DRC
+with the extra rules).
 The PDK's density rules are not part of sign-off, because they apply to the
 chip after fill. They were run once on the base layout of run b8 without
 fill, and report the global densities below.
