@@ -29,7 +29,7 @@ extra: metal and via rules, fill, slots           88       none      791 s
 extra: latch-up LU.a                              1        none      1,755 s
 extra: latch-up LU.d                              1        none      1,490 s
 extra: latch-up LU.d1                             1        none      1,587 s
-extra: latch-up LU.c and LU.c1                    2        open      over 20,100 s
+extra: latch-up LU.c and LU.c1                    2        open      over 22,100 s
 ================================================  =======  ========  ============
 
 ECO (e3)
@@ -46,14 +46,13 @@ extra: metal and via rules, fill, slots           88       none      703 s
 extra: latch-up LU.a                              1        none      1,704 s
 extra: latch-up LU.d                              1        none      1,490 s
 extra: latch-up LU.d1                             1        none      1,393 s
-extra: latch-up LU.c and LU.c1                    2        open      over 14,800 s
+extra: latch-up LU.c and LU.c1                    2        open      over 16,900 s
 ================================================  =======  ========  ============
 
 Every part but one gave no marker on either revision. The part with the
 latch-up rules LU.c and LU.c1 had not finished on either revision when this
-record was written (09:27, after 5 h 35 min on the base and 4 h 8 min on
-the ECO), so those two rules have no result yet. The command stops the part
-at six hours, at 09:52 on the base and 11:19 on the ECO.
+record was last updated (10:02, after 6 h 10 min on the base and 4 h 43 min
+on the ECO, both still running), so those two rules have no result yet.
 
 The rule counts are the categories that each part's report lists. The
 memories are the PDK's and are read as black boxes, so their inside is not
