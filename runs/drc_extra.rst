@@ -6,7 +6,8 @@ rules (``[decks] extra_rules = false``), as the sign-off command does for a
 release of over 10,000 cells. The extra rules were run on the layouts of the
 ``make signoff`` build of commit c6f806a (runs b9 and e3), each with a copy
 of its sign-off configuration in which ``extra_rules`` is true and the
-time-out is doubled (``patience = 6``, six hours for each deck)::
+time-out is doubled
+(``patience = 6`` in place of 3)::
 
     signoff run build/drc-extra2/ddce.toml --only drc --out build/signoff-drc-extra2 -j 4
     signoff run build/drc-extra2/ddce_eco.toml --only drc --out build/signoff-drc-extra2-eco -j 4
