@@ -106,3 +106,26 @@ antenna-strict: $(ECO_DONE)
 
 test-antenna-strict:
 	sh tests/antenna/run.sh build/checks/tests/antenna
+
+# The PDK's extra DRC rules, which the whole run leaves out for a block of over
+# 10,000 cells, on both revisions: the sign-off command's drc group on copies
+# of the two configurations with extra_rules on and a longer time-out
+# (patience), each with its own output folder. Some parts of the extra deck
+# run flat on one core for hours (runs, DRC with the extra rules).
+DRC_EXTRA = build/drc-extra
+DRC_EXTRA_PATIENCE = 10
+DRC_EXTRA_JOBS = 8
+.PHONY: drc-extra drc-extra-base drc-extra-eco
+
+drc-extra: drc-extra-base drc-extra-eco
+
+$(DRC_EXTRA)/%.toml: signoff/%.toml
+	@mkdir -p $(@D)
+	sed -e '1i patience = $(DRC_EXTRA_PATIENCE)' -e 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q '^extra_rules = true$$' $@ && grep -q '^patience = $(DRC_EXTRA_PATIENCE)$$' $@
+
+drc-extra-base: $(DRC_EXTRA)/ddce.toml $(STAMPS)/finish.done
+	signoff run $< --only drc -j $(DRC_EXTRA_JOBS) --out build/signoff-drc-extra/ddce
+
+drc-extra-eco: $(DRC_EXTRA)/ddce_eco.toml $(ECO_DONE)
+	signoff run $< --only drc -j $(DRC_EXTRA_JOBS) --out build/signoff-drc-extra/ddce_eco
