@@ -129,3 +129,28 @@ drc-extra-base: $(DRC_EXTRA)/ddce.toml $(STAMPS)/finish.done
 
 drc-extra-eco: $(DRC_EXTRA)/ddce_eco.toml $(ECO_DONE)
 	signoff run $< --only drc -j $(DRC_EXTRA_JOBS) --out build/signoff-drc-extra/ddce_eco
+
+# The latch-up rules LU.c and LU.c1 of the PDK's extra rules on the GDS of
+# both revisions, in strips of the die's full width (scripts/latchup_strips.py).
+# The sign-off command's drc group runs them flat over the whole die on one
+# core, which takes longer than a working session here (runs, DRC with the
+# extra rules). The PDK's memories are left out as black boxes, as in the
+# sign-off command's DRC. The two revisions run one after the other.
+PYTHON_EXE ?= python3
+LATCHUP_JOBS = 8
+LATCHUP_STRIP = 100
+LATCHUP_BORDER = 30
+LATCHUP_RUN = $(PYTHON_EXE) scripts/latchup_strips.py --strip $(LATCHUP_STRIP) --border $(LATCHUP_BORDER) \
+  --jobs $(LATCHUP_JOBS) --black-box RM_IHPSG13_1P_
+.PHONY: latchup test-latchup
+
+latchup: $(ECO_DONE)
+	@mkdir -p build/checks
+	$(LATCHUP_RUN) $(BASE_RESULTS)/6_final.gds ddce build/checks/latchup/base > build/checks/latchup-base.txt 2>&1; \
+	base_status=$$?; cat build/checks/latchup-base.txt; \
+	$(LATCHUP_RUN) $(ECO_RESULTS)/6_final.gds ddce build/checks/latchup/eco > build/checks/latchup-eco.txt 2>&1; \
+	eco_status=$$?; cat build/checks/latchup-eco.txt; \
+	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ]
+
+test-latchup:
+	sh tests/latchup/run.sh build/checks/tests/latchup
