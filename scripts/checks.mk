@@ -135,22 +135,30 @@ drc-extra-eco: $(DRC_EXTRA)/ddce_eco.toml $(ECO_DONE)
 # The sign-off command's drc group runs them flat over the whole die on one
 # core, which takes longer than a working session here (runs, DRC with the
 # extra rules). The PDK's memories are left out as black boxes, as in the
-# sign-off command's DRC. The two revisions run one after the other.
+# sign-off command's DRC. make latchup runs the base first, and the ECO then
+# takes the base's report for each strip whose rule layers it left unchanged
+# (LATCHUP_EARLIER lists the runs that it may take reports from).
 PYTHON_EXE ?= python3
 LATCHUP_JOBS = 8
 LATCHUP_STRIP = 100
 LATCHUP_BORDER = 30
+LATCHUP_TIMEOUT = 14400
+LATCHUP_EARLIER = build/checks/latchup/base
 LATCHUP_RUN = $(PYTHON_EXE) scripts/latchup_strips.py --strip $(LATCHUP_STRIP) --border $(LATCHUP_BORDER) \
-  --jobs $(LATCHUP_JOBS) --black-box RM_IHPSG13_1P_
-.PHONY: latchup test-latchup
+  --jobs $(LATCHUP_JOBS) --timeout $(LATCHUP_TIMEOUT) --black-box RM_IHPSG13_1P_
+.PHONY: latchup latchup-base latchup-eco test-latchup
 
-latchup: $(ECO_DONE)
+latchup: latchup-base latchup-eco
+
+latchup-base: $(STAMPS)/finish.done
 	@mkdir -p build/checks
 	$(LATCHUP_RUN) $(BASE_RESULTS)/6_final.gds ddce build/checks/latchup/base > build/checks/latchup-base.txt 2>&1; \
-	base_status=$$?; cat build/checks/latchup-base.txt; \
-	$(LATCHUP_RUN) $(ECO_RESULTS)/6_final.gds ddce build/checks/latchup/eco > build/checks/latchup-eco.txt 2>&1; \
-	eco_status=$$?; cat build/checks/latchup-eco.txt; \
-	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ]
+	status=$$?; cat build/checks/latchup-base.txt; exit $$status
+
+latchup-eco: $(ECO_DONE)
+	$(LATCHUP_RUN) $(foreach run,$(LATCHUP_EARLIER),--same-as $(run)) $(ECO_RESULTS)/6_final.gds ddce \
+	  build/checks/latchup/eco > build/checks/latchup-eco.txt 2>&1; \
+	status=$$?; cat build/checks/latchup-eco.txt; exit $$status
 
 test-latchup:
 	sh tests/latchup/run.sh build/checks/tests/latchup

@@ -2,6 +2,7 @@
 
 Usage: $PYTHON_EXE scripts/latchup_strips.py GDS TOP WORK [--strip UM]
            [--border UM] [--jobs N] [--timeout S] [--black-box PREFIX]
+           [--strips FIRST LAST] [--same-as DIR]...
 
 The two rules grow each abutted tie's contacts by 6 um inside the active
 area in 29 steps, and judge whole polygons of active area. The tie strips
@@ -24,7 +25,14 @@ Cells whose names start with a --black-box prefix (the PDK's memories) are
 left out, as the sign-off command's DRC reads the PDK's macros as black
 boxes. The script fails when a strip's run stops, times out or writes no
 report, when a report lacks a rule or the guard, when a marker cannot be
-read, and when any marker or guard shape is found.
+read, and when any marker or guard shape is found. --strips runs only the
+strips FIRST to LAST (counted from 0 at the die's bottom), for instance to
+run again those that timed out; the script then says that it judged only
+part of the die. --same-as DIR takes a strip's report from an earlier run
+in DIR instead of running it, when that run used the same deck and its
+strip draws exactly the same shapes on every layer that the deck reads (an
+exclusive or of each layer, with nothing left): the rules' result is then
+the same. The script lists each strip so taken.
 """
 import argparse
 import collections
@@ -32,6 +40,7 @@ import concurrent.futures
 import math
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -66,6 +75,33 @@ def write_deck(work, border):
     with open(deck, "w") as stream:
         stream.write(text.replace(closing, guard + closing))
     return deck
+
+
+def rule_layers(deck):
+    """The layers (number, datatype) that the deck reads."""
+    return sorted({(int(number), int(datatype)) for number, datatype
+                   in re.findall(r'source\.polygons\("([0-9]+)/([0-9]+)"\)', open(deck).read())})
+
+
+def same_layers(first, second, layers):
+    """True when two strip layouts draw the same shapes on each layer."""
+    drawn = []
+    layouts = []  # a region read from a layout needs the layout kept
+    for path in (first, second):
+        layout = db.Layout()
+        layout.read(path)
+        layouts.append(layout)
+        tops = layout.top_cells()
+        if len(tops) != 1:
+            return False
+        regions = {}
+        for layer in layers:
+            index = layout.find_layer(*layer)
+            regions[layer] = db.Region() if index is None else db.Region(tops[0].begin_shapes_rec(index))
+        drawn.append((layout.dbu, regions))
+    if drawn[0][0] != drawn[1][0]:
+        return False
+    return all((drawn[0][1][layer] ^ drawn[1][1][layer]).is_empty() for layer in layers)
 
 
 def run_strip(deck, work, name, timeout):
@@ -122,6 +158,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--black-box", action="append", default=[])
+    parser.add_argument("--strips", type=int, nargs=2, metavar=("FIRST", "LAST"))
+    parser.add_argument("--same-as", action="append", default=[])
     args = parser.parse_args()
     if args.border < 12:
         fail("a border under 12 um does not hold a contact's 6 um on both sides")
@@ -151,7 +189,14 @@ def main():
             inst.delete()
     die = top.dbbox()
     strips = {}
-    for row in range(math.ceil(die.height() / args.strip)):
+    total = math.ceil(die.height() / args.strip)
+    rows = range(total)
+    if args.strips:
+        first, last = args.strips
+        if not 0 <= first <= last < total:
+            fail(f"strips {first} to {last} are not among the {total} strips of the die")
+        rows = range(first, last + 1)
+    for row in rows:
         name = f"s{row:02d}"
         band = (die.bottom + row * args.strip, min(die.bottom + (row + 1) * args.strip, die.top))
         clip = db.DBox(die.left, band[0] - args.border, die.right, band[1] + args.border) & die
@@ -166,11 +211,32 @@ def main():
     for cell, count in sorted(left_out.items()):
         print(f"LATCHUP: {count} instances of {cell} left out (black boxes)")
 
+    to_run = list(strips)
+    if args.same_as:
+        layers = rule_layers(deck)
+        if not layers:
+            fail("the deck reads no layer")
+        text = open(deck).read()
+        for name in list(to_run):
+            for earlier in args.same_as:
+                earlier_deck = os.path.join(earlier, "latchup.drc")
+                earlier_gds = os.path.join(earlier, f"{name}.gds")
+                earlier_report = os.path.join(earlier, f"{name}.lyrdb")
+                if not all(os.path.isfile(path) for path in (earlier_deck, earlier_gds, earlier_report)):
+                    continue
+                if open(earlier_deck).read() != text:
+                    continue
+                if same_layers(os.path.join(work, f"{name}.gds"), earlier_gds, layers):
+                    shutil.copyfile(earlier_report, os.path.join(work, f"{name}.lyrdb"))
+                    to_run.remove(name)
+                    print(f"LATCHUP: {name} draws the same shapes as in {earlier}: its report is taken from there")
+                    break
+
     start = time.time()
     errors = []
     times = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for name, seconds, error in pool.map(lambda n: run_strip(deck, work, n, args.timeout), strips):
+        for name, seconds, error in pool.map(lambda n: run_strip(deck, work, n, args.timeout), to_run):
             times[name] = seconds
             if error:
                 errors.append(f"{name}: {error}")
@@ -183,9 +249,11 @@ def main():
             found.update(markers(os.path.join(work, f"{name}.lyrdb"), band))
         except (ValueError, tree.ParseError, AttributeError) as error:
             fail(f"{name}: {error}")
-    slowest = max(times, key=times.get)
-    print(f"LATCHUP: {time.time() - start:.0f} s on {args.jobs} jobs, "
-          f"slowest strip {slowest} {times[slowest]:.0f} s")
+    if times:
+        slowest = max(times, key=times.get)
+        print(f"LATCHUP: {len(times)} strips run in {time.time() - start:.0f} s on {args.jobs} jobs, "
+              f"slowest strip {slowest} {times[slowest]:.0f} s")
+    print(f"LATCHUP: {len(strips) - len(times)} strips taken from earlier runs")
     count = collections.Counter(rule for rule, _ in found)
     for rule in RULES + [GUARD]:
         print(f"{rule}: {count[rule]} markers")
@@ -193,7 +261,8 @@ def main():
         fail(f"{count[GUARD]} pieces of active area may reach beyond their strip: use a larger border")
     if found:
         fail(f"{len(found)} markers")
-    print(f"LATCHUP PASS: no marker of {' or '.join(RULES)} in {len(strips)} strips")
+    part = f" (strips {args.strips[0]} to {args.strips[1]} of {total} only)" if args.strips else ""
+    print(f"LATCHUP PASS: no marker of {' or '.join(RULES)} in {len(strips)} strips{part}")
 
 
 main()

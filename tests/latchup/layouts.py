@@ -9,7 +9,10 @@ Writes three layouts, each with the top cell 'ties', 60 x 60 um:
   bad.gds   the same two transistors with ties that run 15 um beyond the
             contact and have no contact of their own: LU.c and LU.c1;
   tall.gds  the good layout and a 40 um tall strip of active area, which
-            a strip with a border of 12 um could cut: the guard.
+            a strip with a border of 12 um could cut: the guard;
+  moved.gds the bad layout with one more square of active area near the
+            top, which only the top strip of 20 um (border 12 um) sees, and
+            a Metal1 square, which the rules do not read.
 The PMOS sits across y = 20 and the NMOS across y = 40, so that with
 strips of 20 um both lie on a strip's edge.
 """
@@ -39,7 +42,7 @@ def transistor(cell, layout, y, tie_end, pmos):
         box(cell, layout, PSD, 8.0, y - 1.5, tie_end + 0.5, y + 1.5)  # p+ substrate tie
 
 
-def write(path, tie_end, tall):
+def write(path, tie_end, tall, moved=False):
     layout = db.Layout()
     layout.dbu = 0.001
     cell = layout.create_cell("ties")
@@ -49,6 +52,9 @@ def write(path, tie_end, tall):
     transistor(cell, layout, 40.0, tie_end, False)
     if tall:
         box(cell, layout, ACTIV, 45.0, 10.0, 46.0, 50.0)
+    if moved:
+        box(cell, layout, ACTIV, 45.0, 55.0, 46.0, 56.0)
+        box(cell, layout, METAL1, 20.0, 10.0, 21.0, 11.0)
     layout.write(path)
 
 
@@ -57,3 +63,4 @@ os.makedirs(folder, exist_ok=True)
 write(os.path.join(folder, "good.gds"), 12.0, False)
 write(os.path.join(folder, "bad.gds"), 23.0, False)
 write(os.path.join(folder, "tall.gds"), 12.0, True)
+write(os.path.join(folder, "moved.gds"), 23.0, False, moved=True)
