@@ -6,7 +6,9 @@ rules (``[decks] extra_rules = false``), as the sign-off command does for a
 release of over 10,000 cells. The extra rules were run twice on both
 revisions, each time with the sign-off command's drc group on a copy of the
 revision's sign-off configuration in which ``extra_rules`` is true and the
-time-out is longer.
+time-out is longer. The latch-up rules LU.c and LU.c1 did not finish in
+either run; the project's own check runs them in strips of the die
+(section Latch-up rules LU.c and LU.c1 in strips).
 
 First run, commit c6f806a
 -------------------------
@@ -117,8 +119,146 @@ layouts of the same flow inputs and figures; LU.c and LU.c1 still have
 none. In the first run that part was still running after about 6 h 40 min
 on the base, on a machine with no other layout run, which leaves it
 beyond what one working session of eight hours can finish beside anything
-else; it needs a machine given to it alone for longer than the 6 h 40 min
-seen so far.
+else. The project's own check of these two rules stands in for it (next
+section).
+
+Latch-up rules LU.c and LU.c1 in strips
+---------------------------------------
+
+Why the flat run is slow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two rules take the contacts of each source that abuts a well or
+substrate tie, grow them by 6 um inside the connected active area in 29
+steps, and judge whole polygons: a tie is marked where it reaches more than
+6 um beyond those contacts and has no contact of its own. On a window of
+200 x 200 um cut from the base's GDS, every abutted tie that the rules judge
+is a strip of active area 0.36 um high that runs the whole width of the
+window, and so is the connected active area around it (3.46 um high): the
+ties under the rails run the length of each row. The flat run's time
+therefore grows faster than the area it covers. Runs of the two rules,
+flat on one core, on pieces of the base's GDS with the memories left out,
+this session:
+
+==================================  ==========  =================
+Piece of the base's GDS             Area        Run time
+==================================  ==========  =================
+200 x 200 um                        0.04 mm2    42 s
+400 x 400 um                        0.16 mm2    193 s
+792.5 x 495 um                      0.39 mm2    775 s
+3,170 x 160 um (strips below)       0.51 mm2    34 min to over 2 h
+==================================  ==========  =================
+
+Between the second and third pieces the time grew with the area to the
+power 1.5; at that rate the whole die (6.28 mm2) takes about 14 h on one
+core, which is consistent with the 6 h 40 min that the first run had spent
+without a result. The strips through the densest logic took longest. The first three pieces ran the two rules as the sign-off
+command's output folder held them for its LU.c part, the strips the deck
+that ``scripts/latchup_deck.py`` writes; both hold the same layer
+derivations and rule blocks.
+
+A third run of the sign-off command's drc group with the extra rules
+(``make drc-extra-base`` at commit c7d9d35) was started at 16:55 and stopped
+at 17:45, once these figures showed that its LU.c part could not end within
+a working session. A run of the two rules over the whole die in KLayout's
+hierarchical mode, on four threads, was stopped after 2 h 05 min without a
+result. The sign-off command's own result for LU.c and LU.c1 therefore stays
+open.
+
+The project's check
+~~~~~~~~~~~~~~~~~~~
+
+``make latchup`` (``scripts/latchup_strips.py``) runs the two rules of the
+PDK's full deck on strips of the die's full width, 100 um high, each read
+with a border of 30 um above and below, eight strips at a time, each flat on
+one core. ``scripts/latchup_deck.py`` writes the deck at run time from the
+PDK's full deck: its set-up part, the 29 layer derivations that the two rules
+need and the two rule blocks, unchanged. A marker counts when it touches the
+strip's own band.
+
+The result is the whole die's. Every layer that the rules judge whole
+polygons of lies inside the active area, and no row is cut along its length,
+so a strip judges a polygon exactly as the whole die would whenever the
+polygon's piece of active area lies wholly inside the strip. A guard in each
+strip's run marks every piece of active area that is at least as tall as
+the border, the only kind that could reach beyond the strip, and the script
+fails on any that touches the band; none did. The PDK's memories are left
+out, as the sign-off command's DRC reads them as black boxes: with the eight
+memories left out, the eight layers that the rules read in the base's GDS
+were compared with those in the sign-off command's copy of the GDS by an
+exclusive or, once, with KLayout, and nothing was left.
+
+The ECO's GDS differs from the base's on those eight layers only inside
+2,516.8 to 2,518.4 um by 1,667.4 to 1,670.6 um (four shapes of active area,
+three of poly and eight contacts in the exclusive or: the antenna diode that
+the router added), which strips 16 and 17 see. The ECO's run takes the
+base's report for every strip whose eight layers are the same as in the
+base's run (``--same-as``, checked by an exclusive or of each layer), and
+runs the others.
+
+``make test-latchup`` builds small layouts and shows that the script passes
+abutted ties that end 4 um beyond their source's contact, fails ties that run
+15 um beyond it with one LU.c and one LU.c1 marker (each transistor on a
+strip's edge), fails active area taller than the border through the guard,
+and, given an earlier run, takes the reports only of strips whose rule layers
+are unchanged.
+
+Results
+~~~~~~~
+
+The base ran through ``make latchup`` at commit 00ecc92, from 17:44, with
+eight strips at a time; the ECO's part of that target was stopped, since the
+ECO ran on its own (below). Strips 14 and 15 of the base reached the
+script's time-out, then two hours a strip, and the run failed on that
+alone. They ran again with a time-out of four hours (``--strips 13 15``;
+strip 13 of that run was stopped once the first run's had ended). The ECO's
+strips 16 and 17, the two that see the diode, ran on their own
+(``--strips 16 17``). The final runs of both revisions are to take every report from
+these runs, each only after the exclusive or of its eight layers leaves
+nothing (``--same-as``, commit 65fddf1). The runs so far::
+
+    make latchup        # commit 00ecc92: the base into build/checks/latchup/base
+    $PYTHON_EXE scripts/latchup_strips.py --strip 100 --border 30 --jobs 2 --timeout 14400 \
+      --black-box RM_IHPSG13_1P_ --strips 16 17 \
+      build/flow/results/ihp-sg13g2/ddce/eco/6_final.gds ddce build/checks/latchup/eco-b
+    $PYTHON_EXE scripts/latchup_strips.py --strip 100 --border 30 --jobs 3 --timeout 14400 \
+      --black-box RM_IHPSG13_1P_ --strips 13 15 \
+      build/flow/results/ihp-sg13g2/ddce/base/6_final.gds ddce build/checks/latchup/base-b
+
+Run time of each strip (the deck's own figure, flat on one core; up to
+eleven strips ran at once, so the times include sharing the machine):
+
+======  ==================  ====================  ======================  ============
+Strip   Band                Base, first run       Base, second run        ECO
+======  ==================  ====================  ======================  ============
+s00     0 to 100 um         302 s                                         base report
+s01     100 to 200 um       411 s                                         base report
+s02     200 to 300 um       388 s                                         base report
+s03     300 to 400 um       2,301 s                                       base report
+s04     400 to 500 um       5,749 s                                       base report
+s05     500 to 600 um       2,025 s                                       base report
+s06     600 to 700 um       2,301 s                                       base report
+s07     700 to 800 um       2,731 s                                       base report
+s08     800 to 900 um       4,193 s                                       base report
+s09     900 to 1,000 um     5,009 s                                       base report
+s10     1,000 to 1,100 um   4,688 s                                       base report
+s11     1,100 to 1,200 um   5,079 s                                       base report
+s12     1,200 to 1,300 um   5,306 s                                       base report
+s13     1,300 to 1,400 um   6,954 s               stopped (not needed)    base report
+s14     1,400 to 1,500 um   time-out (7,200 s)    stopped                 base report
+s15     1,500 to 1,600 um   time-out (7,200 s)    stopped                 base report
+s16     1,600 to 1,700 um   1,198 s                                       1,113 s
+s17     1,700 to 1,800 um   502 s                                         484 s
+s18     1,800 to 1,900 um   487 s                                         base report
+s19     1,900 to 1,980 um   265 s                                         base report
+======  ==================  ====================  ======================  ============
+
+No strip that has finished gave a marker of LU.c or LU.c1, or a guard
+shape: 18 of the base's 20 strips and the ECO's strips 16 and 17. When this
+record was written (21:40), the base's strips 14 and 15 were still running in
+their second run, after 1 h 30 min, so the two rules have no result yet on
+the band from 1,400 to 1,600 um of either revision, and the final runs of
+the two revisions have not been made.
 
 Earlier attempts
 ----------------
