@@ -246,7 +246,7 @@ s11     1,100 to 1,200 um   5,079 s                                       base r
 s12     1,200 to 1,300 um   5,306 s                                       base report
 s13     1,300 to 1,400 um   6,954 s               stopped (not needed)    base report
 s14     1,400 to 1,500 um   time-out (7,200 s)    stopped                 base report
-s15     1,500 to 1,600 um   time-out (7,200 s)    stopped                 base report
+s15     1,500 to 1,600 um   time-out (7,200 s)    7,824 s                 base report
 s16     1,600 to 1,700 um   1,198 s                                       1,113 s
 s17     1,700 to 1,800 um   502 s                                         484 s
 s18     1,800 to 1,900 um   487 s                                         base report
@@ -254,11 +254,11 @@ s19     1,900 to 1,980 um   265 s                                         base r
 ======  ==================  ====================  ======================  ============
 
 No strip that has finished gave a marker of LU.c or LU.c1, or a guard
-shape: 18 of the base's 20 strips and the ECO's strips 16 and 17. When this
-record was written (21:40), the base's strips 14 and 15 were still running in
-their second run, after 1 h 30 min, so the two rules have no result yet on
-the band from 1,400 to 1,600 um of either revision, and the final runs of
-the two revisions have not been made.
+shape: 19 of the base's 20 strips and the ECO's strips 16 and 17. When this
+record was written (22:35), the base's strip 14 was still running in its
+second run, after 2 h 26 min, so the two rules have no result yet on the
+band from 1,400 to 1,500 um of either revision, and the final runs of the
+two revisions have not been made.
 
 Earlier attempts
 ----------------
