@@ -228,30 +228,30 @@ nothing (``--same-as``, commit 65fddf1). The runs so far::
 Run time of each strip (the deck's own figure, flat on one core; up to
 eleven strips ran at once, so the times include sharing the machine):
 
-======  ==================  ====================  ======================  ============
+======  ==================  ====================  ======================  ========================
 Strip   Band                Base, first run       Base, second run        ECO
-======  ==================  ====================  ======================  ============
-s00     0 to 100 um         302 s                                         base report
-s01     100 to 200 um       411 s                                         base report
-s02     200 to 300 um       388 s                                         base report
-s03     300 to 400 um       2,301 s                                       base report
-s04     400 to 500 um       5,749 s                                       base report
-s05     500 to 600 um       2,025 s                                       base report
-s06     600 to 700 um       2,301 s                                       base report
-s07     700 to 800 um       2,731 s                                       base report
-s08     800 to 900 um       4,193 s                                       base report
-s09     900 to 1,000 um     5,009 s                                       base report
-s10     1,000 to 1,100 um   4,688 s                                       base report
-s11     1,100 to 1,200 um   5,079 s                                       base report
-s12     1,200 to 1,300 um   5,306 s                                       base report
-s13     1,300 to 1,400 um   6,954 s               stopped (not needed)    base report
-s14     1,400 to 1,500 um   time-out (7,200 s)    stopped                 base report
-s15     1,500 to 1,600 um   time-out (7,200 s)    7,824 s                 base report
+======  ==================  ====================  ======================  ========================
+s00     0 to 100 um         302 s                                         to be taken from the base
+s01     100 to 200 um       411 s                                         to be taken from the base
+s02     200 to 300 um       388 s                                         to be taken from the base
+s03     300 to 400 um       2,301 s                                       to be taken from the base
+s04     400 to 500 um       5,749 s                                       to be taken from the base
+s05     500 to 600 um       2,025 s                                       to be taken from the base
+s06     600 to 700 um       2,301 s                                       to be taken from the base
+s07     700 to 800 um       2,731 s                                       to be taken from the base
+s08     800 to 900 um       4,193 s                                       to be taken from the base
+s09     900 to 1,000 um     5,009 s                                       to be taken from the base
+s10     1,000 to 1,100 um   4,688 s                                       to be taken from the base
+s11     1,100 to 1,200 um   5,079 s                                       to be taken from the base
+s12     1,200 to 1,300 um   5,306 s                                       to be taken from the base
+s13     1,300 to 1,400 um   6,954 s               stopped (not needed)    to be taken from the base
+s14     1,400 to 1,500 um   time-out (7,200 s)    running                 to be taken from the base
+s15     1,500 to 1,600 um   time-out (7,200 s)    7,824 s                 to be taken from the base
 s16     1,600 to 1,700 um   1,198 s                                       1,113 s
 s17     1,700 to 1,800 um   502 s                                         484 s
-s18     1,800 to 1,900 um   487 s                                         base report
-s19     1,900 to 1,980 um   265 s                                         base report
-======  ==================  ====================  ======================  ============
+s18     1,800 to 1,900 um   487 s                                         to be taken from the base
+s19     1,900 to 1,980 um   265 s                                         to be taken from the base
+======  ==================  ====================  ======================  ========================
 
 No strip that has finished gave a marker of LU.c or LU.c1, or a guard
 shape: 19 of the base's 20 strips and the ECO's strips 16 and 17. When this
