@@ -83,7 +83,8 @@ extra rules were run on each revision on their own (``make drc-extra``),
 and gave no marker, except that the latch-up rules LU.c and LU.c1 have no
 result from the sign-off command: it runs them flat on one core, and no run
 of them has finished. The project runs those two rules in strips of the die
-(``make latchup``; runs, DRC with the extra rules).
+(``make latchup``), and they gave no marker on either revision (runs, DRC
+with the extra rules).
 The PDK's density rules are not part of sign-off, because they apply to the
 chip after fill. They were run once on the base layout of run b8 without
 fill, and report the global densities below.

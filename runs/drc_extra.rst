@@ -146,7 +146,7 @@ Piece of the base's GDS             Area        Run time
 200 x 200 um                        0.04 mm2    42 s
 400 x 400 um                        0.16 mm2    193 s
 792.5 x 495 um                      0.39 mm2    775 s
-3,170 x 160 um (strips below)       0.51 mm2    34 min to over 2 h
+3,170 x 160 um (strips below)       0.51 mm2    34 min to 2 h 28 min
 ==================================  ==========  =================
 
 Between the second and third pieces the time grew with the area to the
@@ -213,9 +213,9 @@ script's time-out, then two hours a strip, and the run failed on that
 alone. They ran again with a time-out of four hours (``--strips 13 15``;
 strip 13 of that run was stopped once the first run's had ended). The ECO's
 strips 16 and 17, the two that see the diode, ran on their own
-(``--strips 16 17``). The final runs of both revisions are to take every report from
-these runs, each only after the exclusive or of its eight layers leaves
-nothing (``--same-as``, commit 65fddf1). The runs so far::
+(``--strips 16 17``). The final runs of both revisions, at commit 32913ff (scripts of
+commit 65fddf1), took every report from these runs, each only after the exclusive
+or of its eight layers left nothing (``--same-as``)::
 
     make latchup        # commit 00ecc92: the base into build/checks/latchup/base
     $PYTHON_EXE scripts/latchup_strips.py --strip 100 --border 30 --jobs 2 --timeout 14400 \
@@ -224,6 +224,10 @@ nothing (``--same-as``, commit 65fddf1). The runs so far::
     $PYTHON_EXE scripts/latchup_strips.py --strip 100 --border 30 --jobs 3 --timeout 14400 \
       --black-box RM_IHPSG13_1P_ --strips 13 15 \
       build/flow/results/ihp-sg13g2/ddce/base/6_final.gds ddce build/checks/latchup/base-b
+    $PYTHON_EXE scripts/latchup_strips.py --strip 100 --border 30 --jobs 8 --timeout 14400 \
+      --black-box RM_IHPSG13_1P_ --same-as build/checks/latchup/base --same-as build/checks/latchup/base-b \
+      build/flow/results/ihp-sg13g2/ddce/base/6_final.gds ddce build/checks/latchup/base-final
+    make latchup-eco LATCHUP_EARLIER="build/checks/latchup/base build/checks/latchup/base-b build/checks/latchup/eco-b"
 
 Run time of each strip (the deck's own figure, flat on one core; up to
 eleven strips ran at once, so the times include sharing the machine):
@@ -231,34 +235,46 @@ eleven strips ran at once, so the times include sharing the machine):
 ======  ==================  ====================  ======================  ========================
 Strip   Band                Base, first run       Base, second run        ECO
 ======  ==================  ====================  ======================  ========================
-s00     0 to 100 um         302 s                                         to be taken from the base
-s01     100 to 200 um       411 s                                         to be taken from the base
-s02     200 to 300 um       388 s                                         to be taken from the base
-s03     300 to 400 um       2,301 s                                       to be taken from the base
-s04     400 to 500 um       5,749 s                                       to be taken from the base
-s05     500 to 600 um       2,025 s                                       to be taken from the base
-s06     600 to 700 um       2,301 s                                       to be taken from the base
-s07     700 to 800 um       2,731 s                                       to be taken from the base
-s08     800 to 900 um       4,193 s                                       to be taken from the base
-s09     900 to 1,000 um     5,009 s                                       to be taken from the base
-s10     1,000 to 1,100 um   4,688 s                                       to be taken from the base
-s11     1,100 to 1,200 um   5,079 s                                       to be taken from the base
-s12     1,200 to 1,300 um   5,306 s                                       to be taken from the base
-s13     1,300 to 1,400 um   6,954 s               stopped (not needed)    to be taken from the base
-s14     1,400 to 1,500 um   time-out (7,200 s)    running                 to be taken from the base
-s15     1,500 to 1,600 um   time-out (7,200 s)    7,824 s                 to be taken from the base
+s00     0 to 100 um         302 s                                         base's report
+s01     100 to 200 um       411 s                                         base's report
+s02     200 to 300 um       388 s                                         base's report
+s03     300 to 400 um       2,301 s                                       base's report
+s04     400 to 500 um       5,749 s                                       base's report
+s05     500 to 600 um       2,025 s                                       base's report
+s06     600 to 700 um       2,301 s                                       base's report
+s07     700 to 800 um       2,731 s                                       base's report
+s08     800 to 900 um       4,193 s                                       base's report
+s09     900 to 1,000 um     5,009 s                                       base's report
+s10     1,000 to 1,100 um   4,688 s                                       base's report
+s11     1,100 to 1,200 um   5,079 s                                       base's report
+s12     1,200 to 1,300 um   5,306 s                                       base's report
+s13     1,300 to 1,400 um   6,954 s               stopped (not needed)    base's report
+s14     1,400 to 1,500 um   time-out (7,200 s)    8,879 s                 base's report
+s15     1,500 to 1,600 um   time-out (7,200 s)    7,824 s                 base's report
 s16     1,600 to 1,700 um   1,198 s                                       1,113 s
 s17     1,700 to 1,800 um   502 s                                         484 s
-s18     1,800 to 1,900 um   487 s                                         to be taken from the base
-s19     1,900 to 1,980 um   265 s                                         to be taken from the base
+s18     1,800 to 1,900 um   487 s                                         base's report
+s19     1,900 to 1,980 um   265 s                                         base's report
 ======  ==================  ====================  ======================  ========================
 
-No strip that has finished gave a marker of LU.c or LU.c1, or a guard
-shape: 19 of the base's 20 strips and the ECO's strips 16 and 17. When this
-record was written (22:35), the base's strip 14 was still running in its
-second run, after 2 h 26 min, so the two rules have no result yet on the
-band from 1,400 to 1,500 um of either revision, and the final runs of the
-two revisions have not been made.
+Final runs (the script's closing lines)::
+
+    base: LATCHUP: 20 strips taken from earlier runs
+          LU.c: 0 markers
+          LU.c1: 0 markers
+          strip.guard: 0 markers
+          LATCHUP PASS: no marker of LU.c or LU.c1 in 20 strips
+    ECO:  (the same five lines)
+
+Neither revision has a marker of LU.c or LU.c1, and no strip has a guard
+shape. The base's final run took strips 14 and 15 from their second run and
+the others from the first; the ECO's took strips 16 and 17 from its own run
+and the others from the base's runs, and found the base's shapes in each of
+those 18 strips. The base's strips took 4 min to 2 h 28 min each, about 18.5 h
+on one core in all, besides the two runs that reached the time-out; the two
+final runs took about 6 min together, for the exclusive or of the strips'
+layers. The sign-off command's own result for these two
+rules stays open, since no run of its flat part has finished.
 
 Earlier attempts
 ----------------
