@@ -17,7 +17,7 @@ SIGNOFF_ECO = signoff run signoff/ddce_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 test: ci
 
 ci: cases-check bench-ci place early early-eco check-floorplan test-check-floorplan equiv \
-  xcheck xcheck-placed test-xcheck scan-shift test-scan-shift
+  equiv-placed test-equiv xcheck xcheck-placed test-xcheck scan-shift test-scan-shift
 
 # testbench on the RTL
 bench:
@@ -28,7 +28,7 @@ bench-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench-ci
 
 # the project's own checks on the routed layout
-own-checks: check-floorplan-routed clock-skew-routed scan-shift-routed xcheck xcheck-routed
+own-checks: check-floorplan-routed clock-skew-routed scan-shift-routed xcheck xcheck-routed equiv-routed
 
 # Whole sign-off of both revisions: the base from RTL to GDS, then the ECO
 # on the base's routed layout, each followed by the own checks, and the

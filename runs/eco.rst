@@ -102,6 +102,9 @@ standard cells). The ECO's flow timing (``make eco-timing``) read +0.464 ns
 of setup and +0.163 ns of hold in the functional mode, and the insertion
 delay and skew of ``clk`` stayed at 2.438 ns and 0.377 ns, as in b9. The
 whole sign-off of e3 passed (runs, Sign-off of both revisions).
+The equivalence checker proves the routed netlist of e3 equal to the
+synthesized netlist register by register, and so to the RTL
+(``make equiv-eco``, runs, Equivalence of the laid-out netlists).
 
 A first whole sign-off of e3, started beside the base's extra DRC run, was
 stopped by the machine's memory limit during its DRC step, after every

@@ -6,7 +6,8 @@ PLACED_NETLIST = $(CHECKS_WORK)/ddce_place.v
 CHAIN_REPORT = $(REPORTS)/scan_chains.txt
 CHECK_ENV = CHECK_SIMULATE="$(CHECK_SIMULATE)"
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-placed xcheck-routed test-xcheck scan-shift scan-shift-routed test-scan-shift
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-placed xcheck-routed test-xcheck scan-shift scan-shift-routed test-scan-shift \
+  equiv-placed equiv-routed test-equiv
 
 # four-state reset check
 xcheck: xcheck-rtl xcheck-netlist
@@ -42,6 +43,20 @@ test-scan-shift: $(PLACED_NETLIST)
 xcheck-routed: $(STAMPS)/finish.done
 	$(CHECK_ENV) sh scripts/xcheck.sh "routed netlist" $(CHECKS_WORK)/xcheck_routed $(RESULTS)/6_final.v
 
+# Equivalence of the placed and routed netlists and the synthesized one,
+# register by register with scan_en held at 0. Each runs after the proof of
+# the synthesized netlist against the RTL (equiv), which completes the chain.
+BASE_NETLIST = $(FLOW_WORK)/synth/base/ddce.v
+
+equiv-placed: equiv $(PLACED_NETLIST)
+	$(EQUIV_NETLISTS) $(BASE_NETLIST) $(PLACED_NETLIST) $(CHECKS_WORK)/equiv_placed
+
+equiv-routed: equiv $(STAMPS)/finish.done
+	$(EQUIV_NETLISTS) $(BASE_NETLIST) $(RESULTS)/6_final.v $(CHECKS_WORK)/equiv_routed
+
+test-equiv: $(PLACED_NETLIST)
+	EQUIV_CHECK="$(EQUIV_NETLISTS)" sh tests/equiv/run.sh $(BASE_NETLIST) $(PLACED_NETLIST) $(CHECKS_WORK)/tests/equiv
+
 # ECO revision, held to the routed base
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ddce/base
 BASE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ddce/base
@@ -58,9 +73,9 @@ ECO_COMPARE = PLATFORM_DIR=$(PLATFORM_DIR) BASE_DEF=$(BASE_RESULTS)/6_final.def 
 ECO_CHAIN_REPORT = $(firstword $(wildcard $(ECO_REPORTS)/scan_chains.txt) $(BASE_REPORTS)/scan_chains.txt)
 
 .PHONY: own-checks-eco check-floorplan-eco eco-disturbed eco-clock-tree clock-skew-eco scan-shift-eco xcheck-eco \
-  test-eco-checks early-eco
+  equiv-eco test-eco-checks early-eco
 
-own-checks-eco: check-floorplan-eco eco-disturbed eco-clock-tree clock-skew-eco scan-shift-eco xcheck-eco
+own-checks-eco: check-floorplan-eco eco-disturbed eco-clock-tree clock-skew-eco scan-shift-eco xcheck-eco equiv-eco
 
 check-floorplan-eco: $(ECO_DONE) $(ECO_PIN_ORDER)
 	CHECK_STAGE=routed PIN_ORDER=$(ECO_PIN_ORDER) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def \
@@ -82,6 +97,9 @@ scan-shift-eco: $(ECO_DONE)
 
 xcheck-eco: $(ECO_DONE)
 	$(CHECK_ENV) sh scripts/xcheck.sh "ECO routed netlist" $(ECO_CHECKS)/xcheck_routed $(ECO_RESULTS)/6_final.v
+
+equiv-eco: equiv $(ECO_DONE)
+	$(EQUIV_NETLISTS) $(BASE_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_CHECKS)/equiv_routed
 
 # the ECO checks on damaged copies of the routed base
 test-eco-checks: $(BASE_RESULTS)/6_final.def
