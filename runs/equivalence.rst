@@ -48,12 +48,12 @@ and 2,284 memory pins are compared in every run.
 
 A first version proved each laid-out netlist against the RTL directly, with
 the same assumptions. It passed on the placed netlist in 108 s and on the
-routed netlists in 131 s and 148 s, but a second run on the routed base, with
-the same inputs, was still searching after 47 min and was stopped, as was a
-third beside it. The checker's guided search left about 900 compare points in
-the pilot's multipliers undecided each time, and the time of the search that
-follows varies from run to run. The paired proof takes seconds and does not
-depend on that search.
+routed netlists in 131 s and 148 s, but a second run on the routed base,
+with the same inputs, was still searching after 47 min and was stopped, as
+was a third, on four threads, after 9 min. The checker's guided search left
+about 900 compare points undecided each time, and the time of the search
+that follows varies from run to run. The paired proof takes seconds and
+does not depend on that search.
 
 Bad input
 ---------

@@ -39,4 +39,4 @@ Notes that the runs printed and that stay unchecked: the kit's extra DRC
 rules and the density rules were not run; the memories are black boxes in
 DRC and LVS; the RTL check rests on 20,000 random cycles for 1,007 of 26,239
 compare points; the mutant survivors (2, 4, 103, 108) were argued by hand in
-tb/README.rst because the tool's proof crashed; power leaves out glitches.
+DDCE testbench, section Mutants, because the tool's proof crashed; power leaves out glitches.

@@ -126,6 +126,55 @@ views of both revisions were built. The routed DEFs of both revisions are
 identical to those of the build at commit 4ecc529, on which the release
 bars ran.
 
+Run at commit 24a51af, with the equivalence of the routed netlists
+------------------------------------------------------------------
+
+Commit 24a51af added the equivalence of the laid-out netlists to the own
+checks (runs, Equivalence of the laid-out netlists). ``make signoff`` ran on
+a fresh checkout of that commit with an empty build folder and eight
+threads, without ``--record``, and finished with exit status 0 after
+1 h 53 min. The base's release run went beside it for its last half hour::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS: floorplan and scan checks
+    insertion delay: 2.438 ns at u_loop.u_store.bank[2].u_sram.u_macro/A_CLK (limit 2.7)
+    skew:            0.377 ns (limit 0.6)
+    SCAN SHIFT PASS: 9 chains, 1983 shifts
+    XCHECK PASS (routed netlist): no control output unknown after both resets
+    TEST PASS: the ECO checks reject the damaged tree and the 4% overrun, and count exactly
+    PASS  frozen       4 of 4 items passed, 724 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddce_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS pin_order: 69 of 69 output stream pins on the north edge, 0 out of the file's order, 0 unlisted, 0 unknown, 0 repeated
+    PASS eco_disturbed: 0.00% of the standard cells disturbed
+    PASS eco_clock_tree: 3656 tree cells match the base in name, master, place, orientation and driver
+
+The equivalence checker proved the synthesized netlist equal to the RTL and
+the routed netlists of both revisions equal to the synthesized netlist,
+register by register. The views of both revisions were built. The routed
+DEFs of both revisions are identical to those of the builds at commits
+4ecc529, c6f806a and 5f36a87.
+
+The release bars then ran on the same build folder, as ``make release``
+runs them but with four jobs each, the base beside the end of ``make
+signoff`` and the ECO beside the base's run::
+
+    signoff run signoff/ddce.toml -j 4 --release --out build/signoff/release/ddce
+    signoff run signoff/ddce_eco.toml -j 4 --release --out build/signoff/release/ddce_eco
+
+Both passed, the base in 68 min and the ECO in 64 min::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  frozen       4 of 4 items passed, 966 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddce_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Each noted that the kit's extra DRC rules were not run, as for any release
+of over 10,000 cells.
+
 Not run in this record: the kit's extra DRC rules (runs, DRC with the
 extra rules) and the density rules (integration notes, section Fill and
 density).
