@@ -118,8 +118,8 @@ runs beside it. The 179 rules have their result from the first run, on
 layouts of the same flow inputs and figures; LU.c and LU.c1 still have
 none. In the first run that part was still running after about 6 h 40 min
 on the base, on a machine with no other layout run, which leaves it
-beyond what one working session of eight hours can finish beside anything
-else. The project's own check of these two rules stands in for it (next
+beyond the eight hours for which a run can be kept on this build machine.
+The project's own check of these two rules stands in for it (next
 section).
 
 Latch-up rules LU.c and LU.c1 in strips
@@ -137,8 +137,8 @@ is a strip of active area 0.36 um high that runs the whole width of the
 window, and so is the connected active area around it (3.46 um high): the
 ties under the rails run the length of each row. The flat run's time
 therefore grows faster than the area it covers. Runs of the two rules,
-flat on one core, on pieces of the base's GDS with the memories left out,
-this session:
+flat on one core, on pieces of the base's final GDS with the memories left
+out:
 
 ==================================  ==========  =================
 Piece of the base's GDS             Area        Run time
@@ -160,7 +160,7 @@ derivations and rule blocks.
 A third run of the sign-off command's drc group with the extra rules
 (``make drc-extra-base`` at commit c7d9d35) was started at 16:55 and stopped
 at 17:45, once these figures showed that its LU.c part could not end within
-a working session. A run of the two rules over the whole die in KLayout's
+eight hours. A run of the two rules over the whole die in KLayout's
 hierarchical mode, on four threads, was stopped after 2 h 05 min without a
 result. The sign-off command's own result for LU.c and LU.c1 therefore stays
 open.

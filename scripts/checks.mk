@@ -151,9 +151,8 @@ drc-extra-eco: $(DRC_EXTRA)/ddce_eco.toml $(ECO_DONE)
 # The latch-up rules LU.c and LU.c1 of the PDK's extra rules on the GDS of
 # both revisions, in strips of the die's full width (scripts/latchup_strips.py).
 # The sign-off command's drc group runs them flat over the whole die on one
-# core, which takes longer than a working session here (runs, DRC with the
-# extra rules). The PDK's memories are left out as black boxes, as in the
-# sign-off command's DRC. make latchup runs the base first, and the ECO then
+# core, which takes about 14 h (runs, DRC with the extra rules). The PDK's
+# memories are left out as black boxes, as in the sign-off command's DRC. make latchup runs the base first, and the ECO then
 # takes the base's report for each strip whose rule layers it left unchanged
 # (LATCHUP_EARLIER lists the runs that it may take reports from).
 PYTHON_EXE ?= python3
