@@ -28,9 +28,8 @@ views-revision: $(VIEW_LAYOUT_DONE) $(VIEW_PIN_FILE)
 	rm -rf $(VIEWS) $(VIEW_WORK)
 	mkdir -p $(VIEWS) $(VIEW_WORK)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ddce.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/ddce.v
 
-# parasitics by corner, pin order
+# netlist, parasitics by corner, pin order
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(VIEWS) LAYOUT_DEF=$(RESULTS)/6_final.def VIEW_RCX_RULES=$(VIEW_RCX_RULES) \
 	  $(if $(VIEW_PIN_FILE),,VIEW_PIN_ORDER=$(VIEWS)/ddce_pins.txt) \
 	  $(OPENROAD_RUN) flow/views_layout.tcl > $(VIEW_WORK)/layout.log 2>&1

@@ -32,7 +32,32 @@ set_propagated_clock [all_clocks]
 
 # the source latency is the chip's
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $views/ddce_${corner}.lib
+set model $views/ddce_${corner}.lib
+write_timing_model -library_name ddce_${corner} $model
+
+# The writer gives the cell the sum of its instances' areas and no operating
+# conditions. The chip reads the footprint from the area and the corner from
+# the conditions, so both are set here from the outline and the corner.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set micron [$block getDefUnits]
+set footprint [format %.3f [expr {double([$die dx]) * [$die dy] / $micron / $micron}]]
+set stream [open $model]
+set text [read $stream]
+close $stream
+if {[regsub {(cell \("ddce"\) \{\s*area : )[0-9.]+;} $text "\\1$footprint;" text] != 1} {
+  puts "Error: no area of cell ddce in $model"
+  exit 1
+}
+if {![regexp {nom_process : ([0-9.]+);\s*nom_temperature : (-?[0-9.]+);\s*nom_voltage : ([0-9.]+);\n} $text nominal process temperature voltage]} {
+  puts "Error: no nominal conditions in $model"
+  exit 1
+}
+set conditions "$nominal\n  operating_conditions ($corner) {\n    process : $process;\n    temperature : $temperature;\n    voltage : $voltage;\n  }\n  default_operating_conditions : $corner;\n"
+set text [string map [list $nominal $conditions] $text]
+set stream [open $model w]
+puts -nonewline $stream $text
+close $stream
 
 if {$corner eq "slow_1p08V_125C"} {
   write_abstract_lef -bloat_occupied_layers $views/ddce.lef

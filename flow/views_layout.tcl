@@ -8,6 +8,19 @@ foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 
+# netlist
+# The flow's netlist leaves out the antenna diodes, which the layout and the
+# parasitics hold. Only the filler and decap cells are left out here.
+set spacers {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend spacers [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $spacers $views/ddce.v
+
 # pin order, written only where the revision has no committed file
 if {[info exists ::env(VIEW_PIN_ORDER)]} {
   set die [$block getDieArea]
