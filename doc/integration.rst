@@ -4,9 +4,10 @@ Integration notes
 The block is a flat hard macro of 3,170 x 1,980 um. Its signal pins lie on
 the west, south and east edges, its supply pins are TopMetal1 straps across
 the whole die, and it uses no TopMetal2, which the chip keeps for its own
-grid. Signals are routed on Metal2 to Metal5 only, so the chip may route
-over the block on TopMetal1 between the straps and on TopMetal2 anywhere.
-The outline was fixed at RTL freeze (Floorplan, section Outline).
+grid. Signals are routed on Metal2 to Metal5 only. The abstract obstructs
+every layer from Metal1 to TopMetal1 over the whole outline, so the chip
+routes over the block on TopMetal2 only. The outline was fixed at RTL
+freeze (Floorplan, section Outline).
 
 Signal pins
 -----------
@@ -22,14 +23,16 @@ Pins                                       Edge     Span                        
 ``apb_*``                                  south    x 61 to 667                    ``pclk``    9.0 ns each way
 ``scan_en``, ``test_mode``, ``scan_*``     south    x 61 to 667                    both        4.0 ns each way
 ``s_axis_*``                               west     y 638 to 1581                  ``clk``     4.0 ns each way
-``m_axis_*``                               east     y 856 to 1022                  ``clk``     4.0 ns each way
+``m_axis_*``                               east     y 934 to 1276                  ``clk``     4.0 ns each way
 =========================================  =======  =============================  ==========  ===============
 
 Port budgets count from the mean clock arrival at the block's registers.
 Every input is timed as driven by ``sg13g2_buf_4`` and every output as
-loaded with 15 fF. Every port but ``m_axis_tready`` is driven by or captured
-in a flip-flop with no logic between it and the pin. ``m_axis_tready`` steers
-the output register's load enable in the same cycle.
+loaded with 15 fF. Every stream and APB port but ``m_axis_tready`` is driven
+by or captured in a flip-flop with only buffers between it and the pin.
+``m_axis_tready`` steers the output register's load enable in the same
+cycle. The resets pass the test-mode bypass of their synchronizers, and
+``scan_en``, ``test_mode`` and the scan ports pass buffers and inverters.
 
 The north edge carries no pins. Its part east of bank 2 (x 2,494 to 3,150)
 is where the output stream moves in the ECO revision.
@@ -37,14 +40,28 @@ is where the output stream moves in the ECO revision.
 Clock entry
 -----------
 
-``clk`` and ``rst_n`` enter on the south edge within 40 um of the west
-corner, next to the chip's clock generator. ``pclk`` enters on the south
+``clk`` and ``rst_n`` enter on the south edge within 40 um of the core's
+southwest corner (x 20.16 um), next to the chip's clock generator. ``pclk`` enters on the south
 edge in the west part. In scan shift the chip drives the same 25 MHz clock
 onto ``clk`` and ``pclk``. The block contains no clock multiplexer.
 
-The chip's clock net must reach the ``clk`` pin with the same latency as the
-clocks of the logic that drives and takes the two stream interfaces, because
-those budgets count from the mean arrival inside the block.
+The port budgets assume that the chip's registers on each interface are
+clocked together with the block's own registers, because the budgets count
+from the mean clock arrival inside the block. The chip's clock tree must
+therefore take each clock pin as a sink with the block's insertion delay,
+and reach it earlier than those registers by that delay. The timing models
+give the insertion delay as clock-tree arcs:
+
+=========  ============================  ============================  ============================
+Clock      Slow                          Typical                       Fast
+=========  ============================  ============================  ============================
+``clk``    2.13 to 2.63 ns               1.39 to 1.72 ns               0.93 to 1.18 ns
+``pclk``   0.84 to 0.89 ns               0.55 to 0.59 ns               0.38 to 0.41 ns
+=========  ============================  ============================  ============================
+
+Each entry is the span from the minimum to the maximum clock-tree arc of the
+base's models, at an input transition of 0.097 ns. The ECO keeps the base's
+clock tree.
 
 Supply pins
 -----------
@@ -56,9 +73,17 @@ alternate at 75 um.
 =====  =========================================  =======
 Net    Strap centres (x, um)                      Count
 =====  =========================================  =======
-VDD    125.16 + 150 k, k = 0 to 18                19
-VSS    50.16 + 150 k, k = 0 to 18                 19
+VDD    125.16 + 150 k, k = 0 to 20                21
+VSS    50.16 + 150 k, k = 0 to 20                 21
 =====  =========================================  =======
+
+Six shorter TopMetal1 straps, about 350 um long, stand in the channels
+between neighbouring memories of the north and south strips (VDD at
+x 831.38, 1,677.26 and 2,331.62 um, VSS at 840.50, 1,494.86 and 2,340.74 um).
+They are pins of the abstract too, and the chip need not feed them. The
+Metal1 rails of the rows run to the west and east edges of the outline and
+appear there as small pins of both nets, so the chip must keep its own
+Metal1 at the PDK's spacing from those edges.
 
 The memories' ``VDDARRAY!`` is joined to ``VDD`` inside the block.
 
@@ -69,7 +94,7 @@ The chip feeds the block where its TopMetal2 straps cross the block's
 TopMetal1 straps. The block's static IR analysis assumes east-west TopMetal2
 straps of each net every 200 um, VDD at y = 100 + 200 k um and VSS at
 y = 200 + 200 k um, and feed points at every crossing with a strap of the
-same net (171 points on each net). The chip grid must offer at least this
+same net (210 points on VDD and 189 on VSS). The chip grid must offer at least this
 density. The static drop inside the block is held to 2 % of the supply on
 each rail; the drop in the chip's own grid comes on top.
 
@@ -146,11 +171,14 @@ east, and the ECO script places the pins from that file.
 
 The order follows the output stage of the base layout and the way the
 demapper uses the word. The registers of the handshake and the side band sit
-at the west end of the output stage (``u_output.valid`` at x 2,593 um, the
-first load of ``m_axis_tready`` at 2,595, ``u_output.last`` at 2,706 and
-``u_output.user`` at 2,795), so the five control pins come first, in the
-order of their registers. The 64 data registers are spread over x 2,750 to
-3,131 with no order by bit, so the data pins are ordered for the demapper.
+west of the data registers, so the five control pins come first. In the
+delivered base (run b9) ``u_output.valid`` is placed at x 2,919 um, the only
+load of ``m_axis_tready`` (a hold buffer) at 2,945, and ``u_output.user``
+and ``u_output.last`` at 2,952 to 2,953, within 1.5 um of each other. The
+order was set on the base of run b8, in which ``u_output.last`` (x 2,706 um)
+stood west of ``u_output.user`` (2,795). The 64 data
+registers are spread over x 3,032 to 3,084 with no order by bit, so the
+data pins are ordered for the demapper.
 Each cell's I, Q and channel-state weight are adjacent, so that the demapper
 can take the two cells into two datapaths side by side, and the bits of each
 field ascend from west to east. The wide pitch leaves the chip's router room
@@ -160,8 +188,9 @@ The ECO script adds, removes, moves and resizes no cell. The router's
 antenna repair may add a diode on a new route, and on the delivered ECO it
 added one. The output registers and
 their buffers of the base drive the new routes, which run about 1 mm north
-from the output stage, and the transition at the pins reaches about 1.3 ns
-at the slow corner with the 15 fF load. The clock tree and the wiring of
+from the output stage, and the transition at the pins reaches 1.52 ns at
+the slow corner with the 15 fF load (``m_axis_tuser[1]``, with the
+parasitics of sign-off run e3), inside the cells' limit of 2.5 ns. The clock tree and the wiring of
 every other net are those of the base (runs, ECO revision on the routed
 base).
 
@@ -178,7 +207,7 @@ File                              Content
 ``ddce.gds``                      layout, with the cells and memories merged in
 ``ddce.lef``                      abstract: outline, signal pins, supply straps, and
                                   obstructions over every layer that the block occupies
-``ddce.v``                        routed netlist
+``ddce.v``                        routed netlist, antenna diodes included
 ``ddce_slow_1p08V_125C.lib``      timing model at the slow corner, and likewise
 ``ddce_typ_1p20V_25C.lib``        at the typical and fast corners
 ``ddce_fast_1p32V_m40C.lib``
@@ -204,7 +233,19 @@ fast       minimum    -12 %
 Each timing model is written in a session of its own, with its corner's
 Liberty and SPEF, from the functional constraints without the
 ``set_driving_cell`` line. The clock source latency is zero, so every arc
-from ``clk`` or ``pclk`` includes the block's own insertion delay.
+from ``clk`` or ``pclk`` includes the block's own insertion delay. The arcs
+carry no on-chip variation, and the chip's derates apply to them as to any
+cell. Each library is named after its corner (``ddce_slow_1p08V_125C`` and
+so on), holds that corner's operating conditions, and gives the outline's
+area, 6,276,600 um2. The fast model is written with the memories' -55 C
+view, which stands in for the missing -40 C view. No path from or to a port
+passes through a memory, so the memories enter the models' arcs only as
+loads of the clock tree.
+
+The netlist holds every cell of the layout but the filler cells. It differs
+from the flow's own netlist, which the sign-off runs read, only in the
+antenna diodes that the router added (one in the ECO revision, none in the
+base), and the parasitics name the same instances.
 
 Each SDC stands alone. It sources no other file and names no path outside
 the views. Port delays count from the clock pin of a reference register, the

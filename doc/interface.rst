@@ -1,7 +1,7 @@
 DDCE interface
 ==============
 
-The DDCE has three interfaces: the input stream from the two FFTs, the output stream to the demapper and the APB control port. The input and output streams run on ``clk`` and the APB port on ``pclk``. Every port is driven by or captured in a flip-flop with no logic between the flip-flop and the pin, with one exception: ``m_axis_tready`` steers the load enable of the output register in the same cycle, as in any register slice.
+The DDCE has three interfaces: the input stream from the two FFTs, the output stream to the demapper and the APB control port. The input and output streams run on ``clk`` and the APB port on ``pclk``. Every stream and APB port is driven by or captured in a flip-flop with only buffers between the flip-flop and the pin, with one exception: ``m_axis_tready`` steers the load enable of the output register in the same cycle, as in any register slice.
 
 Ports
 -----

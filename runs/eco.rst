@@ -101,7 +101,11 @@ output route, which the own count of disturbed instances shows (1 of 80,806
 standard cells). The ECO's flow timing (``make eco-timing``) read +0.464 ns
 of setup and +0.163 ns of hold in the functional mode, and the insertion
 delay and skew of ``clk`` stayed at 2.438 ns and 0.377 ns, as in b9. The
-whole sign-off of e3 passed (runs, Sign-off of both revisions).
+whole sign-off of e3 passed (runs, Sign-off of both revisions). The
+slowest transition at an output pin is 1.52 ns on ``m_axis_tuser[1]``, read
+once with OpenSTA on the routed netlist with the slow parasitics of
+sign-off run e3 (clean build of commit 24a51af). The hold buffer that drives
+it takes 0.24 pF of new route. On b8 the slowest had been 1.34 ns.
 The equivalence checker proves the routed netlist of e3 equal to the
 synthesized netlist register by register, and so to the RTL
 (``make equiv-eco``, runs, Equivalence of the laid-out netlists).
