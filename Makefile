@@ -16,7 +16,7 @@ SIGNOFF_ECO = signoff run signoff/ddce_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 # the landing test: RTL checks, the flow through placement and the checks on it
 test: ci
 
-ci: cases-check bench-ci place early early-eco check-floorplan test-check-floorplan equiv \
+ci: cases-check bench-ci reset-edges test-reset-edges place early early-eco check-floorplan test-check-floorplan equiv \
   equiv-placed test-equiv xcheck xcheck-placed test-xcheck scan-shift test-scan-shift
 
 # testbench on the RTL
@@ -28,7 +28,8 @@ bench-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench-ci
 
 # the project's own checks on the routed layout
-own-checks: check-floorplan-routed clock-skew-routed scan-shift-routed xcheck xcheck-routed equiv-routed
+own-checks: check-floorplan-routed clock-skew-routed scan-shift-routed xcheck xcheck-routed equiv-routed \
+  reset-edges reset-edges-routed
 
 # Whole sign-off of both revisions: the base from RTL to GDS, then the ECO
 # on the base's routed layout, each followed by the own checks, and the

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review added six cases (R2-1 to R2-6). One case found later by the testbench is kept in the same table (TB-1). Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review added six cases (R2-1 to R2-6). One case found later by the testbench is kept in the same table (TB-1), and so are five cases in which a directed probe of the interface against the frozen RTL found the interface document stating more than the design does (IF-1 to IF-5). Their fixes are corrections of the document, and the RTL is unchanged. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,28 @@ The plan was reviewed against the requirements before design work started, by wo
      - serious
      - The APB side holds the entry in registers loaded only when the write is accepted, and the core writes from them.
      - table_reset (fails on the RTL before the fix)
+   * - IF-1
+     - ``rst_n`` asserted while a table write waits, after the core has written the entry: the write completes without ``apb_pslverr``, where the document promised ``apb_pslverr`` for every such reset.
+     - minor
+     - The outcome is stated: without ``apb_pslverr`` once the core has written the entry, with it otherwise, and the entry then old or new.
+     - core_reset_edges (beside sign-off)
+   * - IF-2
+     - A table write that begins in the first ``pclk`` edge of a short core reset gets ``apb_pslverr`` and the entry is still written after the reset.
+     - minor
+     - Such a write counts with the waiting writes (fewer than two edges into the reset). Writes from the second edge on are refused and change nothing.
+     - core_reset_edges (beside sign-off)
+   * - IF-3
+     - ``STATUS`` and the snapshot registers keep their old values for one or two ``pclk`` edges after ``rst_n`` falls, where the document said zero during the reset.
+     - minor
+     - Zero from the third ``pclk`` edge after the fall, one edge of which is margin for the synchronizer.
+     - core_reset_edges (beside sign-off)
+   * - IF-4
+     - ``DRAINED`` reads zero for a few cycles after an apply that keeps the core disabled, where the document said it does not change before the load.
+     - minor
+     - ``DRAINED`` may read zero between the write to ``APPLY`` and the load. ``PENDING`` does not clear before the load.
+     - every run (both bits settled at the eighth ``pclk`` edge after an idle apply)
+   * - IF-5
+     - ``apb_psel`` held high without ``apb_penable`` for several cycles gets ``apb_pready`` in the setup phase and the transfer served again.
+     - minor
+     - The document states that the register file relies on the protocol's setup phase of one cycle.
+     - none (outside the protocol)

@@ -78,7 +78,7 @@ Registers
 
 Addresses are byte addresses. Every register is 32 bits wide; bits not listed read as zero and are ignored on write. An access to an address that is not listed completes with ``apb_pslverr`` and changes nothing; a read of it returns zero. A write to a read-only register is ignored and a read of a table entry returns zero, both without ``apb_pslverr``.
 
-The APB inputs and outputs are registered at the pins, so every transfer has at least one wait state: ``apb_pready`` is high in the second cycle of the access phase at the earliest. The register file waits for the core's state to cross after its own reset, so the first transfer after ``presetn`` is released completes no earlier than the seventh ``pclk`` rising edge after the release. A transfer that begins while the reset is being released is answered normally.
+The APB inputs and outputs are registered at the pins, so every transfer has at least one wait state: ``apb_pready`` is high in the second cycle of the access phase at the earliest. The register file waits for the core's state to cross after its own reset, so the first transfer after ``presetn`` is released completes no earlier than the seventh ``pclk`` rising edge after the release. A transfer that begins while the reset is being released is answered normally. The register file relies on the protocol's setup phase of exactly one cycle: a master that holds ``apb_psel`` high without ``apb_penable`` for longer can see ``apb_pready`` in the setup phase and the transfer served more than once.
 
 =======  =============  ======  ========================================================================
 Address  Name           Access  Fields
@@ -110,26 +110,39 @@ Writing 1 to ``APPLY`` checks the pattern in ``PATTERN``. A pattern that fails t
 
 ``PENDING`` is also set while the core takes its own copy of the hold bank after a core reset. With no symbol in flight this takes a few cycles.
 
-``PENDING`` clears, and ``DRAINED`` is set for a copy that disables the core, at the latest at the sixth ``pclk`` rising edge after the ``clk`` edge at which the core loads the second part of the copy. For ``DRAINED`` the edge at which the core becomes empty counts instead if it comes later. The bound includes one edge for the synchronizer to resolve. Neither bit changes before that load, and the cycle within the bound is free. With the input idle and no symbol in flight, both bits have settled at the latest at the eighth ``pclk`` rising edge after the write to ``APPLY`` completes.
+``PENDING`` clears, and ``DRAINED`` is set for a copy that disables the core, at the latest at the sixth ``pclk`` rising edge after the ``clk`` edge at which the core loads the second part of the copy. For ``DRAINED`` the edge at which the core becomes empty counts instead if it comes later. The bound includes one edge for the synchronizer to resolve. ``PENDING`` does not clear before that load, and the cycle within the bound is free. ``DRAINED`` can read zero between the write to ``APPLY`` and that load, also for a copy that keeps the core disabled, because a copy counts as pending in the core from its capture until it is loaded. With the input idle and no symbol in flight, both bits have settled at the latest at the eighth ``pclk`` rising edge after the write to ``APPLY`` completes.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-==============================================================  ==========================================================================
-Case                                                            Outcome
-==============================================================  ==========================================================================
-write to a shadowed register or to ``APPLY`` while ``PENDING``  completes with ``apb_pslverr``, changes nothing
-table write while the core is not both disabled and drained     completes with ``apb_pslverr``, changes nothing
-table write while the core is disabled and drained              holds ``apb_pready`` low until the entry is written in the core
-table write while the core is in reset                          completes with ``apb_pslverr``, changes nothing
-``rst_n`` asserted while a table write waits                    completes with ``apb_pslverr``, the entry may or may not be written
-``presetn`` asserted while a table write waits                  the transfer ends with the reset, the entry keeps its old value or takes the written one, no other entry changes
-``presetn`` asserted while ``PENDING``                          the core loads either the applied set or keeps its own copy, never part of both
-two status snapshots closer than about 20 ``clk`` cycles        the newer one replaces the older, which may never be read
-store read and write in one frame                               fixed and different cycles, no collision
-wait buffer read and write                                      the read has its own cycle, the input is held off for it
-output word offered while ``m_axis_tready`` is low              held unchanged, no word lost or repeated
-==============================================================  ==========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - write to a shadowed register or to ``APPLY`` while ``PENDING``
+     - completes with ``apb_pslverr``, changes nothing
+   * - table write while the core is not both disabled and drained
+     - completes with ``apb_pslverr``, changes nothing
+   * - table write while the core is disabled and drained
+     - holds ``apb_pready`` low until the entry is written in the core
+   * - table write that begins two or more ``pclk`` rising edges after ``rst_n`` is asserted, while it is still asserted
+     - completes with ``apb_pslverr``, changes nothing
+   * - ``rst_n`` asserted while a table write waits, or fewer than two ``pclk`` rising edges before the write begins, also where it has been released by then
+     - completes without ``apb_pslverr`` once the core has written the entry, or with ``apb_pslverr``, and the entry then keeps its old value or takes the written one, no other entry changes
+   * - ``presetn`` asserted while a table write waits
+     - the transfer ends with the reset, the entry keeps its old value or takes the written one, no other entry changes
+   * - ``presetn`` asserted while ``PENDING``
+     - the core loads either the applied set or keeps its own copy, never part of both
+   * - two status snapshots closer than about 20 ``clk`` cycles
+     - the newer one replaces the older, which may never be read
+   * - store read and write in one frame
+     - fixed and different cycles, no collision
+   * - wait buffer read and write
+     - the read has its own cycle, the input is held off for it
+   * - output word offered while ``m_axis_tready`` is low
+     - held unchanged, no word lost or repeated
 
 A table entry cannot be read back. ``DRAINED`` is set when the core's copy is disabled, no copy is pending and the input stage, wait buffer, loop and output stage are empty. ``CORE_ENABLED`` is the ``ENABLE`` bit of the input-side part that the core has loaded. The three snapshot registers always hold values of the same symbol end.
 
@@ -139,9 +152,9 @@ Resets
 ==================  ==========================================================================================================
 Reset               Effect
 ==================  ==========================================================================================================
-``rst_n`` alone     The core empties its buffers, clears ``D`` and the noise variance, and requests a copy of the hold bank. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset. The first frame carrier after it is the first processed. Tables are kept. The APB side keeps its registers and hold bank. A pending apply completes when the core has taken its copy. ``CORE_ENABLED`` and ``DRAINED`` read zero during the reset, and ``SYMBOLS``, ``SKIPPED`` and ``NOISE`` read zero from the start of the reset until the next snapshot.
+``rst_n`` alone     The core empties its buffers, clears ``D`` and the noise variance, and requests a copy of the hold bank. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset. The first frame carrier after it is the first processed. Tables are kept. The APB side keeps its registers and hold bank. A pending apply completes when the core has taken its copy. ``CORE_ENABLED`` and ``DRAINED`` read zero in a read that begins three or more ``pclk`` rising edges after ``rst_n`` is asserted and completes before it is released. ``SYMBOLS``, ``SKIPPED`` and ``NOISE`` read zero in a read that begins three or more ``pclk`` rising edges after the reset starts, until the next snapshot. Both bounds include one edge for a synchronizer to resolve.
 ``presetn`` alone   The register file returns to its reset values, ``PENDING`` and ``REFUSED`` clear, ``HELD`` clears, and ``apb_pready`` is low during the reset. The core keeps running on its own copy and the tables are kept. A table write that waits ends with the reset, and what the bus carries during the reset reaches no entry. Status snapshots during the reset, and in the first five ``pclk`` cycles after it, are lost.
 both                Both of the above. The core loads its reset configuration (disabled).
 ==================  ==========================================================================================================
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The APB side learns of a core reset through a synchronizer, so a table write that begins in the first two ``pclk`` rising edges of a core reset can still be passed on, and the core then writes the entry after the reset, as the table of requests that meet states.

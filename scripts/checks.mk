@@ -6,7 +6,7 @@ PLACED_NETLIST = $(CHECKS_WORK)/ddce_place.v
 CHAIN_REPORT = $(REPORTS)/scan_chains.txt
 CHECK_ENV = CHECK_SIMULATE="$(CHECK_SIMULATE)"
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-placed xcheck-routed test-xcheck scan-shift scan-shift-routed test-scan-shift \
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-placed xcheck-routed test-xcheck reset-edges test-reset-edges reset-edges-routed scan-shift scan-shift-routed test-scan-shift \
   equiv-placed equiv-routed test-equiv
 
 # four-state reset check
@@ -24,6 +24,18 @@ xcheck-placed: $(PLACED_NETLIST)
 
 test-xcheck:
 	$(CHECK_ENV) sh tests/xcheck/run.sh build/checks/tests/xcheck
+
+# The core reset edges run of the testbench goes beside sign-off's runs, which
+# are at their limit of twelve.
+reset-edges:
+	$(CHECK_ENV) sh scripts/bench_run.sh "core reset edges" build/checks/reset_edges +test=core_reset_edges +seed=11
+
+test-reset-edges:
+	$(CHECK_ENV) sh tests/bench/run.sh build/checks/tests/reset_edges
+
+reset-edges-routed: $(STAMPS)/finish.done
+	BENCH_NETLIST=$(RESULTS)/6_final.v $(CHECK_ENV) sh scripts/bench_run.sh "core reset edges, routed netlist" \
+	  $(CHECKS_WORK)/reset_edges_routed +test=core_reset_edges +seed=11
 
 # scan shift through every chain of the placed layout
 $(PLACED_NETLIST): $(STAMPS)/place.done
@@ -73,9 +85,10 @@ ECO_COMPARE = PLATFORM_DIR=$(PLATFORM_DIR) BASE_DEF=$(BASE_RESULTS)/6_final.def 
 ECO_CHAIN_REPORT = $(firstword $(wildcard $(ECO_REPORTS)/scan_chains.txt) $(BASE_REPORTS)/scan_chains.txt)
 
 .PHONY: own-checks-eco check-floorplan-eco eco-disturbed eco-clock-tree clock-skew-eco scan-shift-eco xcheck-eco \
-  equiv-eco test-eco-checks early-eco
+  equiv-eco reset-edges-eco test-eco-checks early-eco
 
-own-checks-eco: check-floorplan-eco eco-disturbed eco-clock-tree clock-skew-eco scan-shift-eco xcheck-eco equiv-eco
+own-checks-eco: check-floorplan-eco eco-disturbed eco-clock-tree clock-skew-eco scan-shift-eco xcheck-eco equiv-eco \
+  reset-edges-eco
 
 check-floorplan-eco: $(ECO_DONE) $(ECO_PIN_ORDER)
 	CHECK_STAGE=routed PIN_ORDER=$(ECO_PIN_ORDER) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(ECO_RESULTS)/6_final.def \
@@ -97,6 +110,10 @@ scan-shift-eco: $(ECO_DONE)
 
 xcheck-eco: $(ECO_DONE)
 	$(CHECK_ENV) sh scripts/xcheck.sh "ECO routed netlist" $(ECO_CHECKS)/xcheck_routed $(ECO_RESULTS)/6_final.v
+
+reset-edges-eco: $(ECO_DONE)
+	BENCH_NETLIST=$(ECO_RESULTS)/6_final.v $(CHECK_ENV) sh scripts/bench_run.sh "core reset edges, ECO routed netlist" \
+	  $(ECO_CHECKS)/reset_edges_routed +test=core_reset_edges +seed=11
 
 equiv-eco: equiv $(ECO_DONE)
 	$(EQUIV_NETLISTS) $(BASE_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_CHECKS)/equiv_routed
