@@ -178,3 +178,85 @@ of over 10,000 cells.
 Not run in this record: the kit's extra DRC rules (runs, DRC with the
 extra rules) and the density rules (integration notes, section Fill and
 density).
+
+Run at commit 1f1ac10, with the core reset edges run and the corrected views
+-----------------------------------------------------------------------------
+
+Commit 1f1ac10 added the core reset edges run to the own checks of both
+revisions, and commit 943e10f wrote the hand-off netlist from the routed DEF
+with its antenna diodes and named each Liberty library by its corner.
+``make signoff`` ran on a fresh checkout of commit 1f1ac10 with an empty
+build folder and eight threads, and finished with exit status 0 after
+2 h 27 min, slowed by the base's release run beside it. Both revisions gave
+SIGNOFF PASS (30 and 31 checks), every own check passed with the figures
+above, the core reset edges run passed on the RTL and on the routed
+netlists of both revisions, and the views of both revisions were built. The
+routed DEFs were identical to those of the build at commit 24a51af. The
+base's release run passed on the same build folder. The ECO's release run
+was under way when the machine was replaced, and left no result; the run
+below stands for it.
+
+Run at commit 3e7f515, on a new machine
+---------------------------------------
+
+Commits after 1f1ac10 changed only a document. ``make signoff`` ran on a
+fresh checkout of commit 3e7f515 with an empty build folder and eight
+threads, on a replacement machine with the same tool versions (sign-off
+command 1.6d, the others as listed in the tools' README), and finished with
+exit status 0 after 46 min::
+
+    PASS  drc          3 of 3 items passed, 1144 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS utilization: 51.92% (cells 1204165 um2, macros 1940804 um2, core 6056903 um2), target 52% within one point
+    PASS: floorplan and scan checks
+    insertion delay: 2.438 ns at u_loop.u_store.bank[2].u_sram.u_macro/A_CLK (limit 2.7)
+    skew:            0.377 ns (limit 0.6)
+    SCAN SHIFT PASS: 9 chains, 1983 shifts
+    XCHECK PASS (routed netlist): no control output unknown after both resets
+    BENCH RUN PASS (core reset edges): +test=core_reset_edges +seed=11
+    BENCH RUN PASS (core reset edges, routed netlist): +test=core_reset_edges +seed=11
+    TEST PASS: the ECO checks reject the damaged tree and the 4% overrun, and count exactly
+    PASS  frozen       4 of 4 items passed, 290 s
+    PASS  drc          3 of 3 items passed, 1195 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddce_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS pin_order: 69 of 69 output stream pins on the north edge, 0 out of the file's order, 0 unlisted, 0 unknown, 0 repeated
+    PASS eco_disturbed: 0.00% of the standard cells disturbed
+    BENCH RUN PASS (core reset edges, ECO routed netlist): +test=core_reset_edges +seed=11
+
+The record check matched every figure of both revisions with
+runs/signoff.csv, so slack, power, wire length and the other recorded
+figures equal those of runs b9 and e3 above. The equivalence checker proved
+the synthesized netlist equal to the RTL and the routed netlists of both
+revisions equal to the synthesized netlist; the clock-tree match found
+3,656 equal cells; the views of both revisions were built. The earlier
+builds did not survive the change of machine, so the DEFs were not compared
+byte for byte; their SHA-256 sums, for later builds to compare with, are::
+
+    fe16357e270d89f50fcb2c26b493c0708a1d2660dc950dbce7965190ede123bb  base/6_final.def
+    974a4d17b537a6dde8cb83ff3921825a0c00f9be0782c6115084cee42de22a6f  eco/6_final.def
+
+The mutants check of each revision printed a note from the sign-off
+command that its two survivors were not tried for equivalence, because a
+helper program of the synthesis tool it calls stopped on an assertion. The
+check passed (28 of 30 killed), and the survivors keep the written
+dispositions of the testbench's section Mutants.
+
+The release bars then ran on the same build folder, side by side, the base
+with eight jobs and the ECO with four::
+
+    signoff run signoff/ddce.toml -j 8 --release --out build/signoff/release/ddce
+    signoff run signoff/ddce_eco.toml -j 4 --release --out build/signoff/release/ddce_eco
+
+Both passed, the base in 20 min and the ECO in 28 min::
+
+    SIGNOFF PASS ddce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ddce_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+CI ran ``make test`` on a fresh checkout of commit 3e7f515 with an empty
+home folder and passed in 3 min.
+
+Not run in this record: the kit's extra DRC rules (runs, DRC with the
+extra rules) and the density rules (integration notes, section Fill and
+density).
