@@ -16,7 +16,7 @@ SIGNOFF_ECO = signoff run signoff/ddce_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 # the landing test: RTL checks, the flow through placement and the checks on it
 test: ci
 
-ci: cases-check bench-ci reset-edges test-reset-edges place early early-eco check-floorplan test-check-floorplan equiv \
+ci: cases-check bench-ci reset-edges test-reset-edges test-reset-view place early early-eco check-floorplan test-check-floorplan equiv \
   equiv-placed test-equiv xcheck xcheck-placed test-xcheck scan-shift test-scan-shift
 
 # testbench on the RTL

@@ -6,7 +6,7 @@ PLACED_NETLIST = $(CHECKS_WORK)/ddce_place.v
 CHAIN_REPORT = $(REPORTS)/scan_chains.txt
 CHECK_ENV = CHECK_SIMULATE="$(CHECK_SIMULATE)"
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-placed xcheck-routed test-xcheck reset-edges test-reset-edges reset-edges-routed scan-shift scan-shift-routed test-scan-shift \
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-placed xcheck-routed test-xcheck reset-edges test-reset-edges test-reset-view reset-edges-routed scan-shift scan-shift-routed test-scan-shift \
   equiv-placed equiv-routed test-equiv
 
 # four-state reset check
@@ -32,6 +32,11 @@ reset-edges:
 
 test-reset-edges:
 	$(CHECK_ENV) sh tests/bench/run.sh build/checks/tests/reset_edges
+
+# the common core reset check with rst_n on a clk edge, and on copies of the
+# RTL whose stream outputs clear one edge late
+test-reset-view:
+	$(CHECK_ENV) sh tests/bench/reset_view.sh build/checks/tests/reset_view
 
 reset-edges-routed: $(STAMPS)/finish.done
 	BENCH_NETLIST=$(RESULTS)/6_final.v $(CHECK_ENV) sh scripts/bench_run.sh "core reset edges, routed netlist" \
