@@ -78,7 +78,7 @@ Registers
 
 Addresses are byte addresses. Every register is 32 bits wide; bits not listed read as zero and are ignored on write. An access to an address that is not listed completes with ``apb_pslverr`` and changes nothing; a read of it returns zero. A write to a read-only register is ignored and a read of a table entry returns zero, both without ``apb_pslverr``.
 
-The APB inputs and outputs are registered at the pins, so every transfer has at least one wait state: ``apb_pready`` is high in the second cycle of the access phase at the earliest. The register file waits for the core's state to cross after its own reset, so the first transfer after ``presetn`` is released completes no earlier than the seventh ``pclk`` rising edge after the release. A transfer that begins while the reset is being released is answered normally. The register file relies on the protocol's setup phase of exactly one cycle: a master that holds ``apb_psel`` high without ``apb_penable`` for longer can see ``apb_pready`` in the setup phase and the transfer served more than once.
+The APB inputs and outputs are registered at the pins, so every transfer has at least one wait state: ``apb_pready`` is high in the second cycle of the access phase at the earliest. A transfer begins when ``apb_psel`` is driven high, so one that begins ``N`` ``pclk`` rising edges after an event has its setup phase sampled at the next edge. The register file waits for the core's state to cross after its own reset, so the first transfer after ``presetn`` is released completes no earlier than the seventh ``pclk`` rising edge after the release. A transfer that begins while the reset is being released is answered normally. The register file relies on the protocol's setup phase of exactly one cycle: a master that holds ``apb_psel`` high without ``apb_penable`` for longer can see ``apb_pready`` in the setup phase and the transfer served more than once.
 
 =======  =============  ======  ========================================================================
 Address  Name           Access  Fields
@@ -101,14 +101,14 @@ Address  Name           Access  Fields
 
 S marks a shadowed register, which reaches the core only through an apply. T marks a table entry.
 
-Reset values of the shadowed registers are zero, except ``DX`` = 4, ``DY`` = 4, ``ROT_COS`` = 1024 and ``MU_SHIFT`` = 4.
+Reset values are zero, except ``DX`` = 4, ``DY`` = 4, ``ROT_COS`` = 1024 and ``MU_SHIFT`` = 4. ``CORE_ENABLED`` and ``DRAINED`` show the core's state, also after an APB reset.
 
 Apply
 ~~~~~
 
-Writing 1 to ``APPLY`` checks the pattern in ``PATTERN``. A pattern that fails the rule of the specification (DDCE specification, section Scattered-pilot pattern) is refused: ``REFUSED`` is set, nothing is sent, and the core keeps its configuration. Otherwise ``REFUSED`` is cleared, the shadowed registers are copied into the hold bank and ``PENDING`` is set until the core has loaded both parts of the copy. Writing 0 to ``APPLY`` does nothing.
+Writing 1 to ``APPLY`` checks the pattern in ``PATTERN``. A pattern that fails the rule of the specification (DDCE specification, section Scattered-pilot pattern) is refused: ``REFUSED`` is set, nothing is sent, and the core keeps its configuration. Otherwise ``REFUSED`` is cleared, the shadowed registers are copied into the hold bank and ``PENDING`` is set until the core has loaded both parts of the copy. Writing 0 to ``APPLY`` changes nothing, and while ``PENDING`` it completes with ``apb_pslverr`` like any write to ``APPLY``.
 
-``PENDING`` is also set while the core takes its own copy of the hold bank after a core reset. With no symbol in flight this takes a few cycles.
+``PENDING`` also reads set in a read that begins three or more ``pclk`` rising edges after ``rst_n`` is asserted, until the core has taken its own copy of the hold bank. After the release this takes a few cycles.
 
 ``PENDING`` clears, and ``DRAINED`` is set for a copy that disables the core, at the latest at the sixth ``pclk`` rising edge after the ``clk`` edge at which the core loads the second part of the copy. For ``DRAINED`` the edge at which the core becomes empty counts instead if it comes later. The bound includes one edge for the synchronizer to resolve. ``PENDING`` does not clear before that load, and the cycle within the bound is free. ``DRAINED`` can read zero between the write to ``APPLY`` and that load, also for a copy that keeps the core disabled, because a copy counts as pending in the core from its capture until it is loaded. With the input idle and no symbol in flight, both bits have settled at the latest at the eighth ``pclk`` rising edge after the write to ``APPLY`` completes.
 
@@ -123,9 +123,9 @@ Requests that meet
      - Outcome
    * - write to a shadowed register or to ``APPLY`` while ``PENDING``
      - completes with ``apb_pslverr``, changes nothing
-   * - table write while the core is not both disabled and drained
+   * - table write while ``PENDING``, or while the core is not both disabled and drained
      - completes with ``apb_pslverr``, changes nothing
-   * - table write while the core is disabled and drained
+   * - table write while the core is disabled and drained and ``PENDING`` is clear
      - holds ``apb_pready`` low until the entry is written in the core
    * - table write that begins two or more ``pclk`` rising edges after ``rst_n`` is asserted, while it is still asserted
      - completes with ``apb_pslverr``, changes nothing

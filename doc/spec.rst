@@ -25,14 +25,14 @@ Data                      all others                                            
 Scattered-pilot pattern
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The pattern is set by ``DX`` (1 to 32) and ``DY`` (2 or 4), with ``P = DX * DY``. Symbols are counted from the last frame start, so the frame's first symbol has ``l = 0``. Carrier ``k`` of symbol ``l`` is a scattered pilot when ``k mod P = DX * (l mod DY)``. The scattered pilots of a symbol are paired in order: the first and second form pair 0, the third and fourth pair 1, and so on. A last pilot without a partner is still a pilot carrier (``c = +1``) but forms no pair. The centre of pair ``j`` is ``C_j = ka + P/2``, where ``ka`` is its first pilot.
+The pattern is set by ``DX`` (1 to 32) and ``DY`` (2 or 4), with ``P = DX * DY``. Symbols are counted from the last frame start, so the frame's first symbol has ``l = 0``. They are counted also while the core is disabled, and a frame start seen while disabled puts the core in step. Carrier ``k`` of symbol ``l`` is a scattered pilot when ``k mod P = DX * (l mod DY)``. The scattered pilots of a symbol are paired in order: the first and second form pair 0, the third and fourth pair 1, and so on. A last pilot without a partner is still a pilot carrier (``c = +1``) but forms no pair. The centre of pair ``j`` is ``C_j = ka + P/2``, where ``ka`` is its first pilot.
 
 A pattern is accepted only when ``DY`` is 2 or 4, ``DX`` is between 1 and 32, and ``5 * P <= 496``. The reason is that a carrier can only be interpolated once the whole pair after it has arrived, which takes up to ``2.5 P + 1`` carriers of the wait buffer, and the buffer holds 256 with a few entries in flight. Patterns with ``P`` up to 99 are accepted, so of the ATSC 3.0 patterns only SP32_4 is refused.
 
 Reference sequence
 ~~~~~~~~~~~~~~~~~~
 
-The reference sign comes from an 11-bit linear feedback shift register with the polynomial ``x^11 + x^2 + 1``. The register ``q[10:0]`` is set to all ones at carrier 0 of each symbol. For each carrier the output bit is ``b = q[10]``, the sign is ``r = 1 - 2 b``, and the register then steps to ``q' = {q[9:0], q[10] ^ q[1]}``.
+The reference sign comes from an 11-bit linear feedback shift register with the feedback polynomial ``1 + x^2 + x^11``. The register ``q[10:0]`` is set to all ones at carrier 0 of each symbol. For each carrier the output bit is ``b = q[10]``, the sign is ``r = 1 - 2 b``, and the register then steps to ``q' = {q[9:0], q[10] ^ q[1]}``. The output bits then follow ``b(k+11) = b(k+9) ^ b(k)``, with ``b(k)`` the bit of carrier ``k``.
 
 Number formats
 --------------
@@ -180,7 +180,7 @@ The two soft symbols ``s1`` and ``s2`` are the cells that leave the block.
 Slicer (step 7)
 ~~~~~~~~~~~~~~~
 
-The constellation is described by two threshold lists ``TI[0..14]`` and ``TQ[0..14]`` (12 bits, unsigned, Q10, ascending, unused entries 4,095), a region table ``RT[16][16]`` of a 6-bit point number and a boundary flag, and a point table ``PT[0..63]`` of first-quadrant points (12-bit I and Q, Q10). For each stream:
+The constellation is described by two threshold lists ``TI[0..14]`` and ``TQ[0..14]`` (12 bits, unsigned, Q10, ascending, unused entries 4,095), a region table ``RT[16][16]`` of a 6-bit point number and a boundary flag, and a point table ``PT[0..63]`` of first-quadrant points (12-bit I and Q, Q10, 0 to 2047). For each stream:
 
 * ``aI = min(|Re s|, 2047)``, ``aQ = min(|Im s|, 2047)``
 * ``uI`` is the number of entries ``t`` with ``aI >= TI[t]``, ``uQ`` likewise (0 to 15)
