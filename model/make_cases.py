@@ -166,6 +166,7 @@ def make_qpsk():
 
 CONSTELLATIONS = {
     "qpsk": make_qpsk,
+    "qam16": lambda: make_nuc("qam16", 2, 1.0, 0.0),
     "nuc16": lambda: make_nuc("nuc16", 2, 0.85, 0.20),
     "nuc64": lambda: make_nuc("nuc64", 4, 0.92, 0.06),
     "nuc256": lambda: make_nuc("nuc256", 8, 0.97, 0.02),
@@ -304,7 +305,8 @@ def rotation(degrees):
 
 class Case:
     def __init__(self, name, seed, constellation, snr_db, symbols, mid_symbol=None,
-                 reset_after=0, restart_symbol=None, gain=1.0, table_reset=None):
+                 reset_after=0, restart_symbol=None, gain=1.0, table_reset=None, mid_cfg=None,
+                 late=False, lost_write_back=None):
         self.name = name
         self.seed = seed
         self.constellation = constellation
@@ -315,6 +317,9 @@ class Case:
         self.restart_symbol = restart_symbol
         self.gain = gain
         self.table_reset = table_reset
+        self.mid_cfg = mid_cfg
+        self.late = late
+        self.lost_write_back = lost_write_back
 
 
 def workload():
@@ -381,7 +386,33 @@ def overload():
                 gain=2.8)
 
 
-CASES = [workload, precode, nuc256, skip, apply_mid, frames, reset_core, disable, regions, overload]
+# An apply made while the core is idle, close to a frame start. The frame start runs wholly on
+# the first set (late.hex, the apply lands inside it) or wholly on the second (expect.hex).
+def apply_edge():
+    first = config(dx=7, dy=2, margin=16, mu_shift=4)
+    cos, sin = rotation(23.0)
+    second = config(dx=5, dy=4, pi_en=1, rot_en=1, rot_cos=cos, rot_sin=sin, margin=40,
+                    mu_shift=2, blend_shift=2)
+    symbols = [Symbol(20, True, first), Symbol(40, True, second), Symbol(12, False, second)]
+    return Case("apply_edge", 21, "qam16", 25.0, symbols, mid_symbol=0, late=True)
+
+
+def disable_edge():
+    first = config(dx=7, dy=2, margin=16, mu_shift=4)
+    off = config(dx=31, dy=2, margin=40, mu_shift=2)
+    off.enable = 0
+    symbols = [Symbol(20, True, first), Symbol(40, True, first), Symbol(12, False, first)]
+    return Case("disable_edge", 22, "qam16", 25.0, symbols, mid_symbol=0, mid_cfg=off, late=True)
+
+
+def single():
+    cfg = config(dx=4, dy=4, margin=0, mu_shift=2)
+    symbols = [Symbol(20, True, cfg), Symbol(1, False, cfg), Symbol(3, False, cfg)]
+    return Case("single", 23, "qam16", 25.0, symbols, lost_write_back=1)
+
+
+CASES = [workload, precode, nuc256, skip, apply_mid, frames, reset_core, disable, regions, overload,
+         apply_edge, disable_edge, single]
 
 
 # writing
@@ -404,7 +435,7 @@ def generate(case, directory):
     setup = constellation.setup_writes() + register_writes(case.symbols[0].cfg)
     mid = []
     if case.mid_symbol is not None:
-        mid = register_writes(case.symbols[case.mid_symbol + 1].cfg)
+        mid = register_writes(case.mid_cfg or case.symbols[case.mid_symbol + 1].cfg)
 
     beats = []
     sent = []
@@ -420,7 +451,7 @@ def generate(case, directory):
     sent = [s for s in sent if s is not None]
 
     os.makedirs(directory, exist_ok=True)
-    for name in ("mid.hex", "restart.hex"):
+    for name in ("mid.hex", "restart.hex", "late.hex"):
         path = os.path.join(directory, name)
         if os.path.exists(path):
             os.remove(path)
@@ -461,8 +492,88 @@ def generate(case, directory):
                   [(a << 32) | (b << 16) | c for a, b, c in kept_status], 12)
         counts[7] = len(table)
         write_hex(os.path.join(directory, "counts.hex"), counts, 8)
+    if case.late:
+        late = apply_edge_outcomes(case, setup, beats, starts, mid, outputs)
+        write_hex(os.path.join(directory, "late.hex"), [model.encode_output(b) for b in late], 17)
+    if case.lost_write_back is not None:
+        check_write_back(case, setup, beats, starts, outputs)
     checks.report(case, constellation, statistics, sigma2, block)
     return checks
+
+
+# apply close to a frame start
+
+def apply_run(setup, beats, starts, mid, symbol, mixed=None):
+    # The mid writes follow the first carrier of the symbol. With mixed, the core takes that
+    # configuration just before the carrier, as a core that loads part of each set would.
+    block = model.Block()
+    for address, data in setup:
+        if not block.apb_write(address, data):
+            raise RuntimeError("setup write %03x refused" % address)
+    outputs = []
+    for n, (word, last) in enumerate(beats):
+        if n == starts[symbol] and mixed is not None:
+            block.core.load(mixed)
+        outputs += block.push(word, last)
+        if n == starts[symbol]:
+            for address, data in mid:
+                if not block.apb_write(address, data):
+                    raise RuntimeError("mid write %03x refused" % address)
+    return outputs
+
+
+def mixed_config(input_side, loop_side):
+    cfg = input_side.copy()
+    for name in model.LOOP_FIELDS:
+        setattr(cfg, name, getattr(loop_side, name))
+    return cfg
+
+
+def apply_edge_outcomes(case, setup, beats, starts, mid, outputs):
+    trial = case.mid_symbol + 1
+    first = case.symbols[0].cfg
+    second = case.mid_cfg or case.symbols[trial].cfg
+    late = apply_run(setup, beats, starts, mid, trial)
+    if late == outputs:
+        raise RuntimeError("%s: the apply gives the same output before and inside symbol %d"
+                           % (case.name, trial))
+
+    # a symbol that takes the input side of one set and the loop side of the other must give
+    # neither output, unless that input side drops it
+    mixes = 0
+    for input_side, loop_side in ((first, second), (second, first)):
+        mixed = mixed_config(input_side, loop_side)
+        if not mixed.enable:
+            continue
+        if apply_run(setup, beats, starts, mid, trial, mixed) in (outputs, late):
+            raise RuntimeError("%s: a mixed set in symbol %d gives an accepted output"
+                               % (case.name, trial))
+        mixes += 1
+    print("%-10s apply before symbol %d: %d beats, inside it: %d beats, %d mixed sets give neither"
+          % (case.name, trial, len(outputs), len(late), mixes))
+    return late
+
+
+# A symbol whose write-back is lost leaves the next symbol to predict from the one before. The
+# output must show it.
+def check_write_back(case, setup, beats, starts, outputs):
+    symbol = case.lost_write_back
+    block = model.Block()
+    for address, data in setup:
+        if not block.apb_write(address, data):
+            raise RuntimeError("setup write %03x refused" % address)
+    lost = []
+    for n, (word, last) in enumerate(beats):
+        if n == starts[symbol]:
+            saved = [bank[:] for bank in block.core.store]
+        lost += block.push(word, last)
+        if n == starts[symbol + 1] - 1:
+            block.core.store = saved
+    if lost == outputs:
+        raise RuntimeError("%s: the write-back of symbol %d changes no output" % (case.name, symbol))
+    first = next(n for n, (a, b) in enumerate(zip(lost, outputs)) if a != b)
+    print("%-10s write-back of symbol %d lost: first changed beat %d of %d"
+          % (case.name, symbol, first, len(outputs)))
 
 
 # table write cut by an apb reset
