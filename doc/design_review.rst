@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review added six cases (R2-1 to R2-6). One case found later by the testbench is kept in the same table (TB-1), and so are five cases in which a directed probe of the interface against the frozen RTL found the interface document stating more than the design does (IF-1 to IF-5). Their fixes are corrections of the document, and the RTL is unchanged. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review added six cases (R2-1 to R2-6). One case found later by the testbench is kept in the same table (TB-1), and so are five cases in which a directed probe of the interface against the frozen RTL found the interface document stating more than the design does (IF-1 to IF-5). Their fixes are corrections of the document, and the RTL is unchanged. Three cases found later by simulation at the ports (PT-1 to PT-3) were mended in the RTL, and the base was laid out again from it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,18 @@ The plan was reviewed against the requirements before design work started, by wo
      - minor
      - The document states that the register file relies on the protocol's setup phase of one cycle.
      - none (outside the protocol)
+   * - PT-1
+     - A source paced at one carrier every 12 cycles is held off for up to hundreds of cycles at the first carrier of each symbol and at a disable, because the pilot unit's queue of two entries is full with a symbol end and the next symbol's first pair while the last estimates of a symbol are still made. 4,000 output words across a symbol boundary then take more than 48,000 cycles.
+     - serious
+     - The queue holds four entries. A source no faster than the loop is taken as offered, and the remaining limit is stated for faster sources (DDCE interface, section Streams).
+     - workload (paced source, every window of 4,000 output words), apply_mid with the disable case (paced source)
+   * - PT-2
+     - An apply at an idle core whose copy arrives as the first carrier of a symbol is accepted runs that symbol on the old input part and the new loop part, because the load for an idle core was decided from an idle flag that follows the input three cycles late.
+     - serious
+     - The load for an idle core also needs the input stage and wait buffer quiet in the same cycle, so a carrier accepted meanwhile keeps the copy waiting for the next first carrier.
+     - apply_mid, apply_mid with the disable case (sweep of the apply against a frame start)
+   * - PT-3
+     - After a symbol of one carrier, carrier 0 of the next symbol reads its prediction from the store one frame before the carrier in the loop writes the same entry, so it predicts from the symbol before.
+     - minor
+     - A carrier whose entry the carrier entering the loop writes waits one frame before pre-work (DDCE specification, section Memories).
+     - silence (single case)

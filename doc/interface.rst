@@ -69,7 +69,7 @@ Bits    Field
 Streams
 -------
 
-Both streams follow AXI4-Stream: a word transfers in a cycle in which ``tvalid`` and ``tready`` are both high, and a word once offered is held unchanged until it transfers. While the core is enabled and in step with the frame, every carrier accepted gives exactly one output word, in the same order. The input may pause at any time, and the output may be stalled for any time. The block lowers ``s_axis_tready`` when its wait buffer is nearly full and for one cycle in every 12-cycle frame, in which the wait buffer is read.
+Both streams follow AXI4-Stream: a word transfers in a cycle in which ``tvalid`` and ``tready`` are both high, and a word once offered is held unchanged until it transfers. While the core is enabled and in step with the frame, every carrier accepted gives exactly one output word, in the same order. The input may pause at any time, and the output may be stalled for any time. The block lowers ``s_axis_tready`` for one cycle in every 12-cycle frame, in which the wait buffer is read, and while the wait buffer is nearly full. It also lowers it while the pilot unit holds four pilot pairs and symbol ends that the interpolation has not yet reached, counting those of the carriers in the input stage and of a carrier that can still be accepted. A pair is held from the acceptance of its second pilot until the interpolation reaches its centre, or the first carrier of its symbol for the symbol's first pair, and a symbol end from the acceptance of the symbol's last carrier until the interpolation reaches that carrier. Only a source faster than the loop meets either limit. The loop takes one carrier every 12 cycles while the output is not stalled, and waits one frame more before the first carrier of a symbol that follows a symbol of one carrier. A source no faster than that is taken as offered, with ``s_axis_tready`` low only in the read cycle of each frame, across symbol boundaries and disables.
 
 While the core is disabled, carriers are accepted and dropped, so the FFTs never stall. After a core reset, carriers are accepted and dropped until the first carrier of a frame (bits 61 and 62 set), which is the first one processed. ``s_axis_tready`` stays low after the reset until the core has loaded its own copy of the hold bank, so that a frame start offered at once is not lost. This takes about 12 ``clk`` cycles after ``rst_n`` is released, and lasts until the APB side is out of reset if ``presetn`` is asserted too.
 
@@ -110,7 +110,7 @@ Writing 1 to ``APPLY`` checks the pattern in ``PATTERN``. A pattern that fails t
 
 ``PENDING`` also reads set in a read that begins three or more ``pclk`` rising edges after ``rst_n`` is asserted, until the core has taken its own copy of the hold bank. After the release this takes a few cycles.
 
-``PENDING`` clears, and ``DRAINED`` is set for a copy that disables the core, at the latest at the sixth ``pclk`` rising edge after the ``clk`` edge at which the core loads the second part of the copy. For ``DRAINED`` the edge at which the core becomes empty counts instead if it comes later. The bound includes one edge for the synchronizer to resolve. ``PENDING`` does not clear before that load, and the cycle within the bound is free. ``DRAINED`` can read zero between the write to ``APPLY`` and that load, also for a copy that keeps the core disabled, because a copy counts as pending in the core from its capture until it is loaded. With the input idle and no symbol in flight, both bits have settled at the latest at the eighth ``pclk`` rising edge after the write to ``APPLY`` completes.
+``PENDING`` clears, and ``DRAINED`` is set for a copy that disables the core, at the latest at the sixth ``pclk`` rising edge after the ``clk`` edge at which the core loads the second part of the copy. For a copy that disables the core while output words are still in flight, ``DRAINED`` is set and ``PENDING`` clears at the latest at the ninth ``pclk`` rising edge after the ``clk`` edge at which the last output word is transferred. Both bounds include one edge for the synchronizer to resolve. ``PENDING`` does not clear before that load, and the cycle within the bound is free. ``DRAINED`` can read zero between the write to ``APPLY`` and that load, also for a copy that keeps the core disabled, because a copy counts as pending in the core from its capture until it is loaded. With the input idle and no symbol in flight, both bits have settled at the latest at the eighth ``pclk`` rising edge after the write to ``APPLY`` completes.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -137,8 +137,10 @@ Requests that meet
      - the core loads either the applied set or keeps its own copy, never part of both
    * - two status snapshots closer than about 20 ``clk`` cycles
      - the newer one replaces the older, which may never be read
+   * - apply at an idle core that meets the first carrier of a symbol at the input
+     - the symbol runs wholly on the old set or wholly on the new one. For a copy that disables the core it is processed wholly on the old set or dropped whole
    * - store read and write in one frame
-     - fixed and different cycles, no collision
+     - fixed and different cycles, no collision. A carrier whose entry is written by the carrier entering the loop waits one frame
    * - wait buffer read and write
      - the read has its own cycle, the input is held off for it
    * - output word offered while ``m_axis_tready`` is low

@@ -261,7 +261,7 @@ matrix store      7 x RM_IHPSG13_1P_1024x64_c2_bm_bist  bank ``b`` holds carrier
 wait buffer       1 x RM_IHPSG13_1P_256x64_c2_bm_bist   the whole input word of each carrier, circular
 ================  ====================================  ===========================================================
 
-The store is read once per frame for the pre-work carrier and written once per frame for the carrier that left the loop, in fixed and different cycles of the frame. Each access decodes its own bank enable from its own address, because at a bank boundary one frame reads carrier ``1024 b`` and writes carrier ``1024 b - 1``. Read data goes into a capture register at the macro, and the 7:1 select follows one cycle later, because the access time at the slow corner is 7.3 to 7.5 ns. The wait buffer is written once for each accepted carrier and read once for each carrier that enters pre-work. A write never falls in the frame cycle reserved for the read, because ``s_axis_tready`` is held low one cycle ahead of it.
+The store is read once per frame for the pre-work carrier and written once per frame for the carrier that left the loop, in fixed and different cycles of the frame. The write reaches the macro in the first cycle of the next frame, ahead of that frame's read. A carrier that would read the entry which the carrier entering the loop writes in the same frame is held back one frame, so that it reads the written value. This happens only for carrier 0 of a symbol that follows a symbol of one carrier. Each access decodes its own bank enable from its own address, because at a bank boundary one frame reads carrier ``1024 b`` and writes carrier ``1024 b - 1``. Read data goes into a capture register at the macro, and the 7:1 select follows one cycle later, because the access time at the slow corner is 7.3 to 7.5 ns. The wait buffer is written once for each accepted carrier and read once for each carrier that enters pre-work. A write never falls in the frame cycle reserved for the read, because ``s_axis_tready`` is held low one cycle ahead of it.
 
 Size
 ----

@@ -44,6 +44,7 @@ module ddce #(
     wire        rec_use_hint;
     wire        rec_cfg_mark;
     wire        front_idle;
+    wire        front_quiet;
     wire        front_enabled;
 
     // output words
@@ -146,6 +147,7 @@ module ddce #(
         .core_enabled(core_enabled),
         .front_enabled(front_enabled),
         .front_idle(front_idle),
+        .front_quiet(front_quiet),
         .loop_idle(loop_idle),
         .cfg_input_loaded(cfg_input_loaded),
         .cfg_loop_loaded(cfg_loop_loaded),
@@ -186,6 +188,7 @@ module ddce #(
         .rec_use_hint(rec_use_hint),
         .rec_cfg_mark(rec_cfg_mark),
         .front_idle(front_idle),
+        .front_quiet(front_quiet),
         .cfg_staged(cfg_staged),
         .cfg_enable(cfg_enable),
         .cfg_dx(cfg_dx),

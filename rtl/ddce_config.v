@@ -11,6 +11,7 @@ module ddce_config (
     output reg         core_enabled,
     input  wire        front_enabled,
     input  wire        front_idle,
+    input  wire        front_quiet,
     input  wire        loop_idle,
     input  wire        cfg_input_loaded,
     input  wire        cfg_loop_loaded,
@@ -81,7 +82,10 @@ module ddce_config (
     assign idle = front_idle & loop_idle;
     assign event_seen = cfg_input_loaded | cfg_load_now;
     assign finish = cfg_staged & input_part & loop_part & !mark & calm[2];
-    assign load_start = cfg_staged & !(input_part & loop_part) & idle_run[2] & !cfg_load_now;
+    // idle_run follows the input stage three cycles late, so the load for an idle
+    // core also needs the input stage and wait buffer quiet now. Otherwise a first
+    // carrier accepted meanwhile would run on the old input part and the new loop part.
+    assign load_start = cfg_staged & !(input_part & loop_part) & idle_run[2] & front_quiet & !cfg_load_now;
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin

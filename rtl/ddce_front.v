@@ -1,4 +1,9 @@
-module ddce_front (
+module ddce_front #(
+    // At a symbol end a source at the block's rate keeps up to three entries
+    // waiting: the last pair, the symbol end and the next symbol's first pair.
+    // The input also counts the carrier that it may still accept.
+    parameter QUEUE_DEPTH = 4
+) (
     input  wire        clk,
     input  wire        core_rst_n,
     input  wire        scan_en,
@@ -18,6 +23,7 @@ module ddce_front (
     output wire        rec_use_hint,
     output wire        rec_cfg_mark,
     output wire        front_idle,
+    output wire        front_quiet,
     input  wire        cfg_staged,
     input  wire        cfg_enable,
     input  wire [5:0]  cfg_dx,
@@ -30,7 +36,7 @@ module ddce_front (
 
     wire [8:0]  buffer_count;
     wire        read_reserve;
-    wire [1:0]  queue_count;
+    wire [2:0]  queue_count;
     wire        buffer_write;
     wire [63:0] buffer_data;
     wire        pilot_first;
@@ -46,7 +52,9 @@ module ddce_front (
     wire        hint_valid;
     wire        record_taken;
 
-    ddce_input u_input (
+    ddce_input #(
+        .QUEUE_DEPTH(QUEUE_DEPTH)
+    ) u_input (
         .clk(clk),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
@@ -101,7 +109,9 @@ module ddce_front (
         .buffer_quiet(buffer_quiet)
     );
 
-    ddce_pilot u_pilot (
+    ddce_pilot #(
+        .QUEUE_DEPTH(QUEUE_DEPTH)
+    ) u_pilot (
         .clk(clk),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
@@ -121,5 +131,7 @@ module ddce_front (
         .rec_hint(rec_hint),
         .front_idle(front_idle)
     );
+
+    assign front_quiet = input_quiet & buffer_quiet;
 
 endmodule

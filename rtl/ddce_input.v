@@ -1,4 +1,6 @@
-module ddce_input (
+module ddce_input #(
+    parameter QUEUE_DEPTH = 4
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -16,7 +18,7 @@ module ddce_input (
     output wire        front_enabled,
     input  wire [8:0]  buffer_count,
     input  wire        read_reserve,
-    input  wire [1:0]  queue_count,
+    input  wire [2:0]  queue_count,
     output wire        buffer_write,
     output wire [63:0] buffer_data,
     output wire        pilot_first,
@@ -247,9 +249,9 @@ module ddce_input (
     // register and for the two transfers that the ready flop can still admit
     wire       push_now = carrier_second | carrier_end;
     wire [9:0] buffer_demand = {1'b0, buffer_count} + {9'd0, processed} + {9'd0, ready};
-    wire [2:0] queue_demand = {1'b0, queue_count} + {2'd0, push_now} + {2'd0, push_next}
-                              + {2'd0, ready};
-    wire       room = ~read_reserve & (buffer_demand < 10'd256) & (queue_demand < 3'd2);
+    wire [3:0] queue_demand = {1'b0, queue_count} + {3'd0, push_now} + {3'd0, push_next}
+                              + {3'd0, ready};
+    wire       room = ~read_reserve & (buffer_demand < 10'd256) & (queue_demand < QUEUE_DEPTH);
 
     // While disabled nothing is written, because an enabling copy loads only after
     // the core has drained, so the input stays ready while the buffer drains. After a

@@ -1,4 +1,6 @@
-module ddce_pilot (
+module ddce_pilot #(
+    parameter QUEUE_DEPTH = 4
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -13,7 +15,7 @@ module ddce_pilot (
     input  wire        record_taken,
     input  wire        input_quiet,
     input  wire        buffer_quiet,
-    output wire [1:0]  queue_count,
+    output wire [2:0]  queue_count,
     output wire        hint_valid,
     output wire [95:0] rec_hint,
     output wire        front_idle
@@ -109,47 +111,51 @@ module ddce_pilot (
         centre <= carrier_index + {6'd0, half_period};
     end
 
-    // queue of two: pair estimates and symbol ends, the head always in the first entry
+    // queue of pair estimates and symbol ends, the head always in entry 0
     localparam ENTRY = 118;
 
-    reg  [1:0]       count;
-    reg  [ENTRY-1:0] head;
-    reg  [ENTRY-1:0] behind;
+    reg  [2:0]       count;
+    wire [ENTRY*QUEUE_DEPTH-1:0] entries;
 
     wire push = pilot_second | symbol_end;
     wire pop;
     wire [12:0] push_position = pilot_second ? centre : carrier_index;
     wire [ENTRY-1:0] push_word = {pilot_second, symbol_end, pattern_dx, pattern_dy4, push_position,
                                   pair_estimate};
-    wire head_load = (pop & (count[1] | push)) | (push & (count == 2'd0));
-    wire behind_load = push & (count[1] | (count[0] & ~pop));
+    wire [2:0] push_slot = count - {2'd0, pop};
 
-    wire head_clk;
-    wire behind_clk;
+    genvar slot;
+    generate
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : queue
+            wire shift = pop & (count > slot + 1);
+            wire fill = push & (push_slot == slot);
+            wire entry_clk;
+            reg  [ENTRY-1:0] value;
 
-    ddce_clock_gate u_head_gate (
-        .clk(clk),
-        .enable(head_load),
-        .test_enable(scan_en),
-        .gated_clk(head_clk)
-    );
+            ddce_clock_gate u_entry_gate (
+                .clk(clk),
+                .enable(shift | fill),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
 
-    ddce_clock_gate u_behind_gate (
-        .clk(clk),
-        .enable(behind_load),
-        .test_enable(scan_en),
-        .gated_clk(behind_clk)
-    );
+            if (slot < QUEUE_DEPTH - 1) begin : inner
+                always @(posedge entry_clk) begin
+                    value <= shift ? entries[ENTRY * (slot + 1) +: ENTRY] : push_word;
+                end
+            end else begin : last
+                always @(posedge entry_clk) begin
+                    value <= push_word;
+                end
+            end
 
-    always @(posedge head_clk) begin
-        head <= count[1] ? behind : push_word;
-    end
+            assign entries[ENTRY * slot +: ENTRY] = value;
+        end
+    endgenerate
 
-    always @(posedge behind_clk) begin
-        behind <= push_word;
-    end
+    wire [ENTRY-1:0] head = entries[ENTRY-1:0];
 
-    wire             head_valid = (count != 2'd0);
+    wire             head_valid = (count != 3'd0);
     wire             head_pair = head_valid & head[117];
     wire             head_stop = head_valid & ~head[117];
     wire             head_end = head[116];
@@ -199,7 +205,7 @@ module ddce_pilot (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= 2'd0;
+            count <= 3'd0;
             carrier <= 13'd0;
             current_valid <= 1'b0;
             fraction_sum <= 16'd0;
@@ -212,7 +218,7 @@ module ddce_pilot (
             hint_ready <= 1'b0;
             idle <= 1'b0;
         end else begin
-            count <= count + {1'b0, push} - {1'b0, pop};
+            count <= count + {2'd0, push} - {2'd0, pop};
             if (finish) begin
                 carrier <= run_last ? 13'd0 : carrier + 13'd1;
             end

@@ -56,9 +56,15 @@ module ddce_sequencer (
         end
     end
 
+    // A carrier waits one frame when the carrier entering the loop writes its
+    // store entry, because its read would come before that write. Only a symbol
+    // of one carrier followed by another symbol does this.
+    reg  [19:0] pre_tag;
+    wire        store_conflict = pre_valid && !rec_use_hint && (pre_tag[12:0] == rec_index);
+
     // admission and output credits
     reg  [2:0] credits;
-    wire       admit = frame_end && rec_valid && (credits != 3'd0);
+    wire       admit = frame_end && rec_valid && (credits != 3'd0) && !store_conflict;
     wire [2:0] credits_next = credits - {2'b00, admit} + {2'b00, out_release};
     wire       pre_valid_next = frame_end ? 1'b0 : (frame_start ? rec_take : pre_valid);
     wire       loop_valid_next = frame_end ? pre_valid : loop_valid;
@@ -108,7 +114,6 @@ module ddce_sequencer (
         .gated_clk(clk_post)
     );
 
-    reg  [19:0] pre_tag;
     reg         pre_mark;
     wire        use_hint = rec_use_hint || (rec_index[12:10] == 3'b111);
 
