@@ -39,7 +39,8 @@ foreach bpin [$bterm getBPins] {
   odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $width}] [expr {$x + $height}] [$die yMax]
 }
 
-# one flop of chain 5 moved into chain 6, so that the two differ by two
+# the first two flops of chain 5 moved to the head of chain 6, so that the two
+# differ by at least three flops whatever their lengths before
 proc first_flop {net} {
   set queue [list $net]
   while {[llength $queue] > 0} {
@@ -57,18 +58,24 @@ proc first_flop {net} {
   }
   error "no scan flop behind [$net getName]"
 }
-set moved_in [first_flop [[$block findBTerm "scan_in\[5\]"] getNet]]
-set moved [$moved_in getInst]
-set after_moved [first_flop [[$moved findITerm Q] getNet]]
-set chain5_net [$moved_in getNet]
-$after_moved disconnect
-$after_moved connect $chain5_net
-set chain6_in [first_flop [[$block findBTerm "scan_in\[6\]"] getNet]]
-set chain6_net [$chain6_in getNet]
-$chain6_in disconnect
-$chain6_in connect [[$moved findITerm Q] getNet]
-$moved_in disconnect
-$moved_in connect $chain6_net
+
+proc move_first_flop {block from to} {
+  set moved_in [first_flop [[$block findBTerm "scan_in\[$from\]"] getNet]]
+  set moved [$moved_in getInst]
+  set after_moved [first_flop [[$moved findITerm Q] getNet]]
+  set from_net [$moved_in getNet]
+  $after_moved disconnect
+  $after_moved connect $from_net
+  set to_in [first_flop [[$block findBTerm "scan_in\[$to\]"] getNet]]
+  set to_net [$to_in getNet]
+  $to_in disconnect
+  $to_in connect [[$moved findITerm Q] getNet]
+  $moved_in disconnect
+  $moved_in connect $to_net
+}
+
+move_first_flop $block 5 6
+move_first_flop $block 5 6
 
 # chain 3 cut at its scan input
 [$block findBTerm "scan_in\[3\]"] disconnect

@@ -1,7 +1,7 @@
 #!/bin/sh
 # The floorplan check must fail on a layout with a turned macro, a cell in a
 # pin channel, a pin on the north edge, a cut chain and two chains that differ
-# by two flops, and name each fault. With a north pin order it must pass the
+# by three or more flops, and name each fault. With a north pin order it must pass the
 # output stream moved north in that order, and fail it with two pins swapped,
 # naming both.
 set -u
