@@ -150,8 +150,8 @@ Placement then buffers ``scan_en`` into a tree.
 
 The core chains must be balanced within one flop of each other and hold at
 most 1,000 flops each. The limit keeps the load of a pattern under 40 us at
-the 25 MHz shift clock. The RTL has 7,614 flops on ``clk`` and 293 on
-``pclk``, so the core chains hold 951 or 952 flops. The floorplan check holds
+the 25 MHz shift clock. The RTL has 7,851 flops on ``clk`` and 293 on
+``pclk``, so the core chains hold 981 or 982 flops. The floorplan check holds
 the placed and the routed layout to both rules.
 
 Clock

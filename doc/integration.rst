@@ -172,25 +172,26 @@ east, and the ECO script places the pins from that file.
 The order follows the output stage of the base layout and the way the
 demapper uses the word. The registers of the handshake and the side band sit
 west of the data registers, so the five control pins come first. In the
-delivered base (run b9) ``u_output.valid`` is placed at x 2,919 um, the only
-load of ``m_axis_tready`` (a hold buffer) at 2,945, and ``u_output.user``
-and ``u_output.last`` at 2,952 to 2,953, within 1.5 um of each other. The
-order was set on the base of run b8, in which ``u_output.last`` (x 2,706 um)
-stood west of ``u_output.user`` (2,795). The 64 data
-registers are spread over x 3,032 to 3,084 with no order by bit, so the
-data pins are ordered for the demapper.
+delivered base (run b10) ``u_output.valid`` and ``u_output.last`` are placed
+side by side at x 1,843 and 1,849 um, next to the input buffer of
+``m_axis_tready`` (1,856), and the two ``u_output.user`` registers at 2,947
+and 2,974. The order was set on the base of run b8, in which
+``u_output.last`` (x 2,706 um) stood west of ``u_output.user`` (2,795). Of
+the 64 data registers, 56 are spread over x 2,568 to 3,077 and eight stand
+near x 1,800, with no order by bit, so the data pins are ordered for the
+demapper.
 Each cell's I, Q and channel-state weight are adjacent, so that the demapper
 can take the two cells into two datapaths side by side, and the bits of each
 field ascend from west to east. The wide pitch leaves the chip's router room
 between the two blocks.
 
 The ECO script adds, removes, moves and resizes no cell. The router's
-antenna repair may add a diode on a new route, and on the delivered ECO it
-added one. The output registers and
+antenna repair may add a diode on a new route, and on the ECO of run e3 it
+added one, on that of run e4 none. The output registers and
 their buffers of the base drive the new routes, which run about 1 mm north
-from the output stage, and the transition at the pins reaches 1.52 ns at
-the slow corner with the 15 fF load (``m_axis_tuser[1]``, with the
-parasitics of sign-off run e3), inside the cells' limit of 2.5 ns. The clock tree and the wiring of
+from the output stage, and the transition at the pins reaches 1.38 ns at
+the slow corner with the 15 fF load (``m_axis_tdata[59]``, with the
+parasitics of sign-off run e4), inside the cells' limit of 2.5 ns. The clock tree and the wiring of
 every other net are those of the base (runs, ECO revision on the routed
 base).
 

@@ -272,6 +272,6 @@ The first synthesis of the full design at ``N_CMUL = 6`` gives 57,931 cells, 7,8
 * the two-dimensional constellation needs its thresholds, region table and point table in flip-flops (3,688 registers without reset), so the slicer takes about 14,600 cells where the plan counted 8,000;
 * the update unit with its rounded correction, noise accumulator and weights takes about 6,000 cells where the plan counted 1,500.
 
-The held table entry of the APB side (review table, TB-1) adds 34 registers. The synthesis of that RTL gives 59,127 cells, 7,907 of them registers, under the cell ceiling of 62,000.
+The held table entry of the APB side (review table, TB-1) adds 34 registers, and the two further entries of the pilot unit's queue (review table, PT-1) add 237. The synthesis of the RTL gives 58,976 cells, 8,144 of them registers, under the cell ceiling of 62,000.
 
 ``N_CMUL`` stays at 6, because it is the only value that keeps the interval at 12 cycles with every multiplier used. At 5 the interval becomes 13 cycles, which misses the throughput goal of 48,000 cycles for 4,000 carriers, and at 7 or 8 the extra multipliers would never be used. The RTL therefore builds only ``N_CMUL = 6`` and stops elaboration for any other value. No logic was added or removed to move the count.
