@@ -29,7 +29,13 @@ Revision      Rules        Markers     Run time          Memory
 ============  ===========  ==========  ================  =========
 Base (b9)     31           none        38 min            5.9 GB
 ECO (e3)      31           none        38 min            6.1 GB
+Base (b10)    31           none        26 min (both)     not read
+ECO (e4)      31           none        26 min (both)     not read
 ============  ===========  ==========  ================  =========
+
+The rows of b10 and e4 come from ``make antenna-strict`` on the GDS of the
+``make signoff`` build of commit c00f604, with both decks side by side,
+while the release bars ran on the same machine.
 
 The GDS holds 138 million polygons over 6,276,600 um2, the memories'
 layouts included, so the gates inside the memories are judged with the

@@ -110,6 +110,19 @@ The equivalence checker proves the routed netlist of e3 equal to the
 synthesized netlist register by register, and so to the RTL
 (``make equiv-eco``, runs, Equivalence of the laid-out netlists).
 
+Run b10 is the base laid out again from the mended RTL (runs, Port faults
+mended, runs b10 and e4). ``make eco`` ran unchanged on it and made the same
+changes: 69 pins and the wiring of their 69 nets. This time the router's
+antenna repair added no diode, so none of the 78,910 standard cells is
+disturbed, and the 3,664 clock-tree cells are those of b10. The slowest
+transition at an output pin is 1.38 ns on ``m_axis_tdata[59]``, read once
+with OpenSTA (``report_slews`` on every ``m_axis`` output) on the routed
+netlist with the slow parasitics of sign-off run e4 (clean build of commit
+c00f604). The output registers of b10 are spread further west than those
+of b9, and the slowest new route is driven by the delay cell that buffers
+``m_axis_tdata[59]`` in the base (``output9391``, ``sg13g2_dlygate4sd2_1``). On the base b10 the slowest
+output transition is 0.87 ns.
+
 A first whole sign-off of e3, started beside the base's extra DRC run, was
 stopped by the machine's memory limit during its DRC step, after every
 other check had passed. The sign-off runs of ``make signoff`` now go one
