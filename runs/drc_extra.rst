@@ -276,6 +276,30 @@ final runs took about 6 min together, for the exclusive or of the strips'
 layers. The sign-off command's own result for these two
 rules stays open, since no run of its flat part has finished.
 
+Strips of runs b10 and e4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make latchup-base`` ran on the GDS of the ``make signoff`` build of commit
+c00f604 (run b10) with ten jobs (``LATCHUP_JOBS=10``) and the same strips,
+border and time-out. All 20 strips ran, in 86 min, the slowest (s14) in
+73 min::
+
+    LATCHUP: 20 strips run in 5192 s on 10 jobs, slowest strip s14 4354 s
+    LU.c: 0 markers
+    LU.c1: 0 markers
+    LATCHUP PASS: no marker of LU.c or LU.c1 in 20 strips
+
+``make latchup-eco`` then found that each of the 20 strips of e4 draws the
+same shapes on the two rules' layers as in b10, because the ECO changes only
+metal, and took every report from the base's run::
+
+    LATCHUP: 20 strips taken from earlier runs
+    LATCHUP PASS: no marker of LU.c or LU.c1 in 20 strips
+
+A first run of ``make latchup-eco``, started while strip 14 of the base was
+still running, began that strip on its own and was stopped, since the base's
+report was due first. The rest of the extra deck was not run on b10 and e4.
+
 Earlier attempts
 ----------------
 

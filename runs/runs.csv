@@ -19,5 +19,5 @@ e1,integrated RTL,routed,0.387,0,0.140,none reported,0,,,ECO on b8 with the cone
 e2,integrated RTL,routed,0.023,0,0.047,none reported,0,1199006,51.84,ECO on b8: 69 m_axis pins to the north edge with repair on global routes; no cell added moved or resized; wiring of 69 nets changed; sign-off slack and electrical pass; routed clock 2.459 ns / 0.445 ns
 b9,held table entry,routed,0.069,0,0.095,0 at the end (1 track on 1 edge during repair),0,1204165,51.92,clean checkout of 4ecc529; chains of 951 to 952 flops; routed clock 2.438 ns / 0.377 ns; whole sign-off SIGNOFF PASS with --record; extra DRC rules on their own: no marker but LU.c and LU.c1 unfinished after 6 h 10 min; antenna rules with diodes per layer: no marker; rebuilt from a clean checkout of 5f36a87 on a replaced machine: same DEF as the extra DRC second run and the same sign-off figures; SIGNOFF PASS; extra DRC second run: no marker on every finished part; LU.c and LU.c1 and the 179-rule part stopped after 4 h 25 min; LU.c and LU.c1 in strips (make latchup; final run at 32913ff): no marker on any of the 20 strips
 e3,held table entry,routed,0.069,0,0.095,none reported,0,1204170,51.92,ECO on b9: 69 pins to the north edge and their nets rerouted; one antenna diode added by the router; whole sign-off SIGNOFF PASS with --record; routed clock 2.438 ns / 0.377 ns; extra DRC rules on their own: no marker but LU.c and LU.c1 unfinished after 4 h 43 min; antenna rules with diodes per layer: no marker; rebuilt from a clean checkout of 5f36a87 on a replaced machine: same DEF as the extra DRC second run and the same sign-off figures; SIGNOFF PASS; extra DRC second run: no marker on every finished part; LU.c and LU.c1 and the 179-rule part stopped after 4 h 8 min; LU.c and LU.c1 in strips (final run at 32913ff): no marker; the two strips that the ECO changed run on their own; the other 18 taken from the base after an exclusive or of their rule layers
-b10,mended RTL,routed,0.234,0,0.023,0 at the end (1 track on 1 edge in the last iterations),0,1205262,51.94,clean checkout of c00f604 (queue of four pilot entries; idle load needs a quiet input; store hold after a one-carrier symbol); chains of 981 to 982 flops; routed clock 2.348 ns / 0.405 ns; whole sign-off SIGNOFF PASS with --record; release bars passed; antenna rules with diodes per layer: no marker
-e4,mended RTL,routed,0.234,0,0.023,none reported,0,1205262,51.94,ECO on b10 by make eco: 69 pins to the north edge and their nets rerouted; no cell added moved resized or removed (0 of 78910 disturbed); 3664 clock-tree cells equal; whole sign-off SIGNOFF PASS with --record; routed clock 2.348 ns / 0.405 ns; slowest output transition 1.38 ns (m_axis_tdata[59]); release bars passed; antenna rules with diodes per layer: no marker
+b10,mended RTL,routed,0.234,0,0.023,0 at the end (1 track on 1 edge in the last iterations),0,1205262,51.94,clean checkout of c00f604 (queue of four pilot entries; idle load needs a quiet input; store hold after a one-carrier symbol); chains of 981 to 982 flops; routed clock 2.348 ns / 0.405 ns; whole sign-off SIGNOFF PASS with --record; release bars passed; antenna rules with diodes per layer: no marker; LU.c and LU.c1 in strips: no marker
+e4,mended RTL,routed,0.234,0,0.023,none reported,0,1205262,51.94,ECO on b10 by make eco: 69 pins to the north edge and their nets rerouted; no cell added moved resized or removed (0 of 78910 disturbed); 3664 clock-tree cells equal; whole sign-off SIGNOFF PASS with --record; routed clock 2.348 ns / 0.405 ns; slowest output transition 1.38 ns (m_axis_tdata[59]); release bars passed; antenna rules with diodes per layer: no marker; LU.c and LU.c1 in strips: no marker (all 20 strips as the base)

@@ -159,8 +159,10 @@ Checks outside the whole run
 ``make antenna-strict`` passed on the GDS of both revisions (no marker on
 31 rules, runs, Antenna rules with diodes judged layer by layer). The
 PDK's extra DRC rules (``make drc-extra``) were not run on b10 and e4.
-The latch-up rules LU.c and LU.c1 in strips (``make latchup``) have no
-result on b10 and e4.
+The latch-up rules LU.c and LU.c1 in strips (``make latchup``) gave no
+marker on b10 (20 strips in 86 min on ten jobs) and on e4, whose strips all
+draw the base's shapes on the rules' layers (runs, DRC with the extra
+rules, section Strips of runs b10 and e4).
 
-Not run: the extra DRC rules and the latch-up strips on the new layouts,
-and the PDK's density rules, which are for the chip after fill.
+Not run: the rest of the extra DRC rules on the new layouts, and the PDK's
+density rules, which are for the chip after fill.
