@@ -160,7 +160,7 @@ The plan was reviewed against the requirements before design work started, by wo
    * - PT-1
      - A source paced at one carrier every 12 cycles is held off for up to hundreds of cycles at the first carrier of each symbol and at a disable, because the pilot unit's queue of two entries is full with a symbol end and the next symbol's first pair while the last estimates of a symbol are still made. 4,000 output words across a symbol boundary then take more than 48,000 cycles.
      - serious
-     - The queue holds four entries. A source no faster than the loop is taken as offered, and the remaining limit is stated for faster sources (DDCE interface, section Streams).
+     - The queue holds four entries. The DDCE interface, section Streams, states when a source no faster than the loop is taken as offered, and which sources meet the queue's limit.
      - workload (paced source, every window of 4,000 output words), apply_mid with the disable case (paced source)
    * - PT-2
      - An apply at an idle core whose copy arrives as the first carrier of a symbol is accepted runs that symbol on the old input part and the new loop part, because the load for an idle core was decided from an idle flag that follows the input three cycles late.

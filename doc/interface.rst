@@ -69,7 +69,7 @@ Bits    Field
 Streams
 -------
 
-Both streams follow AXI4-Stream: a word transfers in a cycle in which ``tvalid`` and ``tready`` are both high, and a word once offered is held unchanged until it transfers. While the core is enabled and in step with the frame, every carrier accepted gives exactly one output word, in the same order. The input may pause at any time, and the output may be stalled for any time. The block lowers ``s_axis_tready`` for one cycle in every 12-cycle frame, in which the wait buffer is read, and while the wait buffer is nearly full. It also lowers it while the pilot unit holds four pilot pairs and symbol ends that the interpolation has not yet reached, counting those of the carriers in the input stage and of a carrier that can still be accepted. A pair is held from the acceptance of its second pilot until the interpolation reaches its centre, or the first carrier of its symbol for the symbol's first pair, and a symbol end from the acceptance of the symbol's last carrier until the interpolation reaches that carrier. Only a source faster than the loop meets either limit. The loop takes one carrier every 12 cycles while the output is not stalled, and waits one frame more before the first carrier of a symbol that follows a symbol of one carrier. A source no faster than that is taken as offered, with ``s_axis_tready`` low only in the read cycle of each frame, across symbol boundaries and disables.
+Both streams follow AXI4-Stream: a word transfers in a cycle in which ``tvalid`` and ``tready`` are both high, and a word once offered is held unchanged until it transfers. While the core is enabled and in step with the frame, every carrier accepted gives exactly one output word, in the same order. The input may pause at any time, and the output may be stalled for any time. The block lowers ``s_axis_tready`` for one cycle in every 12-cycle frame, in which the wait buffer is read, and while the wait buffer is nearly full. It also lowers it while the pilot unit holds four pilot pairs and symbol ends that the interpolation has not yet reached, counting those of the carriers in the input stage and of a carrier that can still be accepted. A pair is held from the acceptance of its second pilot until the interpolation reaches its centre, or the first carrier of its symbol for the symbol's first pair, and a symbol end from the acceptance of the symbol's last carrier until the interpolation reaches that carrier. A source faster than the loop can meet either limit, and a source at the loop's rate can meet the pilot unit's limit when symbols have fewer than ``2 P`` carriers (``P = DX * DY``, DDCE specification, section Scattered-pilot pattern). The loop takes one carrier every 12 cycles while the output is not stalled, and waits one frame more before the first carrier of a symbol that follows a symbol of one carrier. A source no faster than that is taken as offered while every symbol has at least ``2 P`` carriers, at every accepted pattern, with ``s_axis_tready`` low only in the read cycle of each frame, across symbol boundaries and disables.
 
 While the core is disabled, carriers are accepted and dropped, so the FFTs never stall. After a core reset, carriers are accepted and dropped until the first carrier of a frame (bits 61 and 62 set), which is the first one processed. ``s_axis_tready`` stays low after the reset until the core has loaded its own copy of the hold bank, so that a frame start offered at once is not lost. This takes about 12 ``clk`` cycles after ``rst_n`` is released, and lasts until the APB side is out of reset if ``presetn`` is asserted too.
 
